@@ -1,0 +1,26 @@
+TOP     := cordelia_tcc
+BUILD   := build
+CONFIG  := signoff/$(TOP).toml
+
+.PHONY: all check signoff-bench signoff-early signoff clean
+
+all: place
+
+include $(sort $(wildcard tools/*.mk))
+
+# SIGN-OFF
+signoff-bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff-early: $(BUILD)/pnr/place.def
+	signoff run $(CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+
+# CONTINUOUS INTEGRATION
+check:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases (S1 to S6) was
+raised later against the plan and the requirements. Each finding below gives
+the failing case, its severity, the fix that is now in the specification,
+and the bench run or layout run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With join, prefix and crossbar in cmp, the region always held two
+       crossings. A crossing with no survivor but a non-zero module sum either
+       lost its header fields or stopped the clock on the next crossing's
+       slots.
+     - high
+     - cmp holds only the two crossbar stages. The join is on the free branch
+       behind a local gate, and cmp opens for edges 6 and 7 on the survivor OR
+       registered at edge 5.
+     - ``sparse``
+   * - R2
+     - An enable flip-flop clocked at the tap launches 2.7 ns ahead of the
+       leaf registers it samples, which breaks the skew limit, and fails hold
+       in shift.
+     - high
+     - Each enable flip-flop sits beside its gate on a free leaf. Only the
+       gates' clock pins are on the trunk.
+     - per-tap and skew reports after the clock tree; shift hold at ff
+   * - R3
+     - Release that waited for every unmasked link stalled behind a dead link
+       and gave 18 to 20 cycles of latency; a wrong tag blocked its link.
+     - high
+     - Every group releases at one programmed cycle. A link without its word
+       is missing (cells 0, error flag).
+     - ``links``, ``latency``
+   * - R4
+     - A reset of one side of the ring bridge made the other side perform a
+       spurious write of 0 to address 0, or replay the last access.
+     - high
+     - Either reset resets both halves of the bridge through a synchronizer.
+       An access in flight is dropped and reported failed. Each reset lasts at
+       least 300 ns.
+     - ``resets``
+   * - R5
+     - For ``S`` of 45 to 48 a packet of up to 26 words did not fit in eight
+       bank writes a cycle over three cycles.
+     - medium
+     - The write side takes ``W = ceil((2 + ceil(S/2)) / 3)`` words a cycle.
+     - ``full``
+   * - R6
+     - A group with all links masked stopped all output, and a threshold write
+       to it released spurious crossings.
+     - high
+     - A fully masked group counts as zeros, releases nothing and stays gated.
+       All groups release on the same cycle.
+     - ``masks``
+   * - R7
+     - Outer banks flush with the core edge could not be written (west) or
+       read (east), since the RW port's address pins face west and the R
+       port's face east.
+     - high
+     - 60 um beside every bank and from the core edge. Pin faces are taken
+       from the macro's LEF.
+     - floorplan check; global route of the first placement
+   * - R8
+     - A bwr gate at the centre gave about 5.6 ns of insertion to the far
+       banks.
+     - high
+     - One bwr gate in each wing at the branch point, from one enable flip-flop.
+       Short regions get root buffers.
+     - insertion and skew reports after the clock tree
+   * - R9
+     - With a single split at the centre the front-end taps were 0.4 to 0.9 ns
+       apart, against 0.2 ns.
+     - high
+     - The trunk splits again at 1/4 and 3/4, so all front-end taps are one
+       trunk length from the centre. The other taps are padded.
+     - per-tap report at every corner
+   * - R10
+     - The crossbar filled 97% of its planned region.
+     - high
+     - A centre column of 1,592 um with its south 800 um for join, prefix
+       and crossbar, and a 100 um group band.
+     - placement density map of the first placement
+   * - R11
+     - About 520 nets from the centre into each wing against about 360 met3
+       tracks in the channels first planned.
+     - medium
+     - The thinner group band leaves 345 um, three channels of about 115 um.
+     - global route overflow of the first placement
+   * - R12
+     - Frame outputs appeared to miss setup at 4 ns of insertion.
+     - none
+     - Port budgets count from the mean clock arrival at the registers, so the
+       insertion cancels.
+     - func output timing in sign-off
+   * - R13
+     - The link capture count was given as four a group.
+     - low
+     - Six a group, 24 in all.
+     - RTL
+   * - S1
+     - A word whose tag reads two crossings ahead was kept at its FIFO head,
+       blocked the link, and was later reported as a valid later crossing.
+     - high
+     - A word enters its FIFO only inside its six-edge window. Other words are
+       discarded and flagged in ``LINK_ERR``. A masked link's FIFO is empty.
+     - ``links``, ``masks``
+   * - S2
+     - A counter that locks to the first valid word after reset can lock to a
+       faulty link and never recover.
+     - high
+     - The timer locks on four consecutive, evenly spaced and counting tags of
+       a programmable reference link, and searches again on a register
+       command or after four missing reference words.
+     - ``lock``
+   * - S3
+     - A ring-only reset could reach the core half of the bridge after the
+       falling request toggle and start a write with cleared fields, or clear
+       fields in mid-write.
+     - high
+     - Held address, data and access type have no reset. The far half's reset
+       is synchronized in assertion too, through two stages, and the toggle
+       crosses through three, so the reset arrives first.
+     - ``resets``
+   * - S4
+     - A reply ready a few ring cycles after its request collides with the
+       next packet being forwarded, and the ring cannot stall.
+     - high
+     - Every byte passes through a fixed delay of eight ring cycles, and the
+       reply is written into the addressed packet's own data and status bytes.
+     - ``ring``
+   * - S5
+     - scan_en also selected the root clocks, so a change between shift and
+       capture switched clocks at every flip-flop while scan_en was still
+       spreading.
+     - high
+     - test_mode selects the clocks and stays static during a test. scan_en
+       only selects the scan path and opens the gates.
+     - shift mode timing; scan shift simulation
+   * - S6
+     - With more survivors than ``S`` the record count and the truncation flag
+       were undefined, and a header could announce records that were never
+       written.
+     - medium
+     - The record count is capped at ``S``. The truncation flag is set
+       whenever fewer records are sent than survived.
+     - ``full``
+
+Cases not reached by the review and left to the design: masking or unmasking
+a whole group mid-traffic, the shift mux switching between two running
+clocks, the ring tree in shift, chain balance, and SRAM timing at ss, where
+only a typical Liberty exists, so every SRAM timing figure is an estimate.

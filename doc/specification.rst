@@ -1,0 +1,229 @@
+Cordelia-TCC specification
+==========================
+
+Cordelia-TCC is the trigger concentrator of the calorimeter module ASIC. Every
+40.08 MHz bunch crossing it takes the 24 link words of the module's twelve
+readout chips, keeps the trigger cells above their thresholds, packs them as
+16-bit records into a buffer of twelve SRAM banks and sends a 192-bit frame to
+the serializers. It is one flat sky130hd block, ``cordelia_tcc``, with its
+logic on clk_core at 120.24 MHz (8.3167 ns), so a crossing is exactly three
+cycles. A byte-wide register ring on clk_ring (10 MHz) configures it.
+
+What is seen at the ports and registers is specified in the interface
+document (``interface.rst``). This document covers how the block is built:
+pipeline, sizes, clocking, floorplan and test.
+
+Pipeline
+--------
+
+The pipeline is fixed by the crossing timer. Nothing stalls, and every
+released crossing passes each stage in a known cycle.
+
+We count edges from edge 0, the clk_core edge that samples the last link word
+of a crossing, with the release delay set so that this word is due at
+``R(n) + D``.
+
+====  ================================================  ===================
+Edge  Stage                                             Place
+====  ================================================  ===================
+0     link input register                               group band
+1     FIFO write; the heads are the crossing's words    group band
+2     threshold slot 0 (8 cells a group), to the centre group band, centre
+3     threshold slot 1                                  group band, centre
+4     threshold slot 2                                  group band, centre
+5     group offsets, global prefix, module sum,         centre
+      cmp enable
+6     crossbar stage 1, four partial crossbars          centre (cmp)
+7     crossbar stage 2, four-way OR                     centre (cmp)
+8     packer: caps, header, record words                centre
+9     bank write staging                                bank channel (bwr)
+10    SRAM write, RW port                               bank
+11    SRAM read address latched, R port                 bank
+12    read data register at the bank                    bank channel
+13    read data at the centre                           centre
+14    frame assembly                                    centre, north
+15    frame_data register                               north edge
+====  ================================================  ===================
+
+The empty-buffer latency is therefore 15 cycles against the requirement of
+18. The frame slot of a crossing is a fixed offset from its release, so the
+wait for it is part of the table and does not depend on the links.
+
+Units
+~~~~~
+
+- ``tcc_link_capture`` (24 instances): the link's input register and a
+  two-deep FIFO of tagged words. A word enters the FIFO only inside its
+  six-edge window (two crossings, the FIFO's depth), so the FIFO holds at most
+  the next two crossings and can neither block nor overflow. Masked links and
+  an unlocked timer keep the FIFO empty.
+- ``tcc_crossing_timer``: the lock search on the reference link, the crossing
+  tag and phase, the release strobe at ``R(n) + D + 2`` and the frame slot
+  strobes.
+- ``tcc_group`` (4 instances): six link captures, the group's 24 threshold
+  registers, and over the three cycles after release eight comparisons a
+  cycle, the running survivor count and the partial module sum. Each slot goes
+  straight to the centre.
+- ``tcc_join``: adds the group offsets to the local prefix counts, the partial
+  sums to the 25-bit module sum, and holds the header fields. It sees every
+  released crossing, so it is on the free branch behind a local gate.
+- ``tcc_crossbar``: the prefix-sum scatter network. Each survivor's global
+  prefix count is its slot. In stage 1 each group's 24 inputs are decoded
+  one-hot into all ``S`` slots (input ``i`` reaches slots 0 to
+  ``min(i, S - 1)``); stage 2 ORs the four partial results.
+- ``tcc_packer``: applies the record cap and builds the packet, two header
+  words and ``ceil(k / 2)`` record words, written ``W`` words a cycle over the
+  three cycles of the crossing.
+- ``tcc_buffer``: the circular buffer of 3,072 words, word ``w`` in bank
+  ``w mod 12`` at row ``(w / 12) mod 256``. Consecutive words lie in distinct
+  banks, so the ``W`` words of a write cycle and the six words of a frame
+  each take one port of distinct banks. Writes use the RW port, reads the R
+  port, and the read of a frame slot never touches a word written in the same
+  cycle.
+- ``tcc_frame``: six words a slot into the frame_data register, padded with
+  idle words, and frame_strobe.
+- ``tcc_ring``, ``tcc_ring_bridge``, ``tcc_config``: the ring engine, the
+  crossing of register accesses into clk_core and back, and the register
+  file.
+- Wrappers: ``tcc_clock_gate`` (sky130_fd_sc_hd__sdlclkp_4),
+  ``tcc_clock_mux``, ``tcc_sync``, ``tcc_reset_sync`` and ``tcc_sram``
+  (sky130_sram_1kbyte_1rw1r_32x256_8).
+
+Sizes
+~~~~~
+
+``S`` is the number of record slots, set at synthesis within 12 to 48 to bring
+the block nearest 83,000 cells. A packet is at most ``2 + ceil(S / 2)`` words
+(22 at ``S = 40``), written over one crossing at ``W = ceil((2 + ceil(S/2)) /
+3)`` words a cycle (8 at ``S = 40``, 9 at ``S = 48``).
+
+The output carries six words a crossing. A packet of more than six words
+therefore adds to the occupancy, and under sustained load the occupancy
+thresholds cut the record count until the average packet is six words. The
+input never waits.
+
+The free space of 3,072 words is never short of a header. A crossing writes
+at most ``len`` words with ``len`` no more than the free space it sees, and
+every slot reads six words while at least six are stored. The free space seen
+by the next crossing is then at least ``free - len + 6 >= 6``.
+
+Clocks
+------
+
+clk_core enters at the middle of the south edge and passes the root clock mux
+``u_clk_mux_core``, which selects clk_scan while test_mode is 1. It runs north
+to the die centre as a trunk. There the trunk splits east and west to branch
+points at 1/4 and 3/4 of the width, and each branch point splits again to two
+front-end taps at 1/8 and 3/8 (5/8 and 7/8). Every front-end tap therefore
+lies the same length of trunk from the centre.
+
+=============  =====================  ==============================================
+Tap            Place                  Feeds
+=============  =====================  ==============================================
+fe0 to fe3     1/8, 3/8, 5/8, 7/8     gate ``u_gate_feN``, front-end group N
+centre         1/2                    gate ``u_gate_cmp`` (crossbar), centre free branch
+branch west    1/4                    gate ``u_gate_bwr_west``, west wing free branch
+branch east    3/4                    gate ``u_gate_bwr_east``, east wing free branch
+=============  =====================  ==============================================
+
+The centre and branch-point taps are padded with delay cells to the arrival of
+the front-end taps, so the seven regional gates see one clock arrival. The
+trunk's buffers are placed by script. Only the nets below the gates and below
+the free branch points are given to the tree builder, and a region whose tree
+is shorter than the rest gets buffers at its root, so every region lands at
+one leaf target.
+
+Regional gates
+~~~~~~~~~~~~~~
+
+============  ================================================  =========================================
+Region        Contents                                          Enable
+============  ================================================  =========================================
+fe0 to fe3    link capture, thresholds, comparators and         any of the group's links unmasked, or a
+              partial sums of links ``6g`` to ``6g + 5``        threshold write to the group pending
+cmp           the two crossbar register stages only             OR of the crossing's survivor bits,
+                                                                registered at edge 5, open for edges 6, 7
+bwr           bank write staging and the SRAMs' clk0 pins,      a packet is being written
+              one gate in each wing from one enable flop
+free          join, packer, read capture, frame, config,        local gates on the wide registers
+              timer, pointers, enable flops, SRAM clk1 pins
+============  ================================================  =========================================
+
+Each enable is computed from pipeline state two cycles ahead and registered one
+cycle ahead, in a flip-flop beside its gate on a free leaf. The flip-flop
+drives the gate's GATE pin with no logic between them and no timing exception.
+The gate's clock pin sits on the trunk, so the enable path loses the
+insertion below the gate.
+
+In shift the gates are opened by scan_en on their SCE pins.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The first estimate is taken from the slow Liberty. It is derived again from
+the trunk as built (see runs/).
+
+=================================  ===============
+Part at ss, 1.60 V, 100 C          Budget
+=================================  ===============
+root mux and run to the centre     1.0 ns
+trunk to the taps                  1.3 ns
+regional gate                      0.5 ns
+tree below the gates               at most 1.6 ns
+insertion (limit 4.5 ns)           at most 4.4 ns
+=================================  ===============
+
+The enable of a gate is launched at the leaf clock, about 4.0 ns, and checked
+at the gate's clock pin, about 2.3 ns, one period later. It keeps about
+``8.32 - 1.7 - 0.25`` less its own delay, near 5 ns.
+
+clk_ring has a small tree of its own at the west end behind its own root mux.
+The only crossings between the domains are the ring bridge (toggle request
+and acknowledge through three-flop synchronizers, held address and data),
+the reset synchronizers and each reset synchronized into the other domain for
+the bridge.
+
+Floorplan
+---------
+
+The core is 4,950 x 1,240 um, long axis east to west, between the receiver
+block on the south edge and the serializers on the north.
+
+- Group band: the south 100 um, fe0 to fe3 from west to east, each under the
+  pins of its six links.
+- Bank wings: three banks a row and two rows on each side of the centre
+  column. Every bank has 60 um on both sides, so a wing is
+  ``3 x 479.78 + 4 x 60 = 1,679`` um wide and its outer banks stand 60 um in
+  from the core edge.
+- The lower row is unflipped. Its write pins face south into a write channel
+  above the group band and its read data faces north into the shared read
+  channel. The upper row is mirrored about x, so its read data faces south
+  into the read channel and its write pins face a write channel on the north
+  edge. The three channels share the ``1,240 - 100 - 2 x 397.5 = 345`` um
+  left, about 115 um each.
+- Centre column: ``4,950 - 2 x 1,679 = 1,592`` um wide above the group band.
+  The join, prefix and crossbar take its south 800 um, the packer and frame
+  builder its north 240 um, under the frame pins.
+- The trunk runs east and west in the read channel. The ring logic and its
+  pins sit at the west end.
+- Power: met1 rails, met4 straps north to south, met5 straps east to west over
+  the macros, block supply pins on met5. Signals and clocks route on met1 to
+  met4.
+
+The cells and macros take about 3.3 mm2 (twelve banks at 0.191 mm2 and about
+1.0 mm2 of cells), 54% of the 6.14 mm2 core.
+
+Test
+----
+
+Every flip-flop is replaced by its scan twin (sdfrtp or sdfxtp) after the
+floorplan, and sixteen chains are stitched by location within each region
+after the first placement, one of them for the clk_ring flip-flops, with
+lock-up latches where a chain leaves one gated tree for another. No chain
+ends on the first stage of a synchronizer.
+
+test_mode selects clk_scan at both root muxes and bypasses the reset
+synchronizers. It is static during a test and changes only with all clocks
+stopped. scan_en selects the scan path and opens every clock gate, and selects
+no clock, so a change of scan_en between shift and capture never switches a
+clock. Capture cycles run on clk_scan.
