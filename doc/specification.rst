@@ -61,9 +61,12 @@ Units
   tag and phase, the release strobe at ``R(n) + D + 2`` and the frame slot
   strobes.
 - ``tcc_group`` (4 instances): six link captures, the group's 24 threshold
-  registers, and over the three cycles after release eight comparisons a
-  cycle, the running survivor count and the partial module sum. Each slot goes
-  straight to the centre.
+  registers, the comparisons, the in-group survivor ranks and the partial
+  module sum. All 24 cells are compared at release, because the group's
+  survivor total must reach the centre by edge 3 for the offsets to be ready
+  at edge 5. The results then go straight to the centre in three slots of
+  eight cells (edges 2, 3 and 4), with the group total in slot 1 and the
+  partial sum in slot 2.
 - ``tcc_join``: adds the group offsets to the local prefix counts, the partial
   sums to the 25-bit module sum, and holds the header fields. It sees every
   released crossing, so it is on the free branch behind a local gate.
