@@ -266,7 +266,12 @@ Bit    Status
 A read that fails or has a bad address forwards bytes 3 and 4 unchanged.
 One access is in flight at a time. The round trip from byte 4 to the reply is
 at most 5 clk_ring cycles at the stated clock frequencies, so packets
-addressed to this module may follow each other with no gap.
+addressed to this module may follow each other with no gap. A reply that has
+not arrived by the sixth clk_ring edge after byte 4 is reported failed.
+
+Bytes sampled with ring_in_strobe low are forwarded as well, with the strobe
+low. Byte 5 carries the status only when it follows byte 4 with the strobe
+high. A packet cut short after byte 4 still performs its access.
 
 Registers
 ---------
@@ -294,9 +299,12 @@ Address    Name              Type  Reset     Fields
                                              cell 2k + 1, for k = 0 to 47
 =========  ================  ====  ========  ==========================================
 
-A write of CONTROL with bit 0 at 0 does nothing. A read of CONTROL reads 0.
+A write of CONTROL with bit 0 at 0 does nothing and reports done. A read of
+CONTROL reads 0 and reports done. REF_LINK keeps all five bits written; a
+value above 23 names no link, so the timer does not lock.
 A read-only register ignores writes and reports bad address. Any address not
-in the table reports bad address.
+in the table reports bad address. An access with a bad address is not performed,
+and its status byte is 0x04.
 
 Where requests meet
 -------------------
@@ -341,9 +349,11 @@ forwarding packets.
 
 An access in flight when either reset asserts is performed at most once and
 is never performed after the reset has ended. If the ring logic is not in
-reset, it reports the access as done if it was performed, and as failed if
-not; a write reported failed under rst_core_n is lost with the other register
-values. An access whose byte 4 arrives within 4 clk_ring cycles after either
+reset, the access reports failed when rst_core_n asserts before its
+acknowledgement has reached the ring half, whether or not it was performed. A
+write reported failed under rst_core_n is lost with the other register
+values. Under rst_ring_n alone an access that was performed stays performed,
+and its reply is lost with the ring's delay line. An access whose byte 4 arrives within 4 clk_ring cycles after either
 reset rises may report failed; later accesses are performed.
 
 Test
