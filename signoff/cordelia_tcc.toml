@@ -1,0 +1,89 @@
+include = "signoff/cordelia_tcc.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/pnr"
+views = "build/views"
+sram = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# The layout folder also holds the flow's netlist (cordelia_tcc.v), its SDC by mode
+# (cordelia_tcc.func.sdc, cordelia_tcc.shift.sdc) and its SPEF by corner (cordelia_tcc.CORNER.spef),
+# which the equivalence check and our own timing runs read.
+[files]
+synth = "build/synth/cordelia_tcc.v"
+def = "$layout/cordelia_tcc.def"
+gds = "$layout/cordelia_tcc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# Run-time copies of the SRAM views: the Liberty without the 0.04 ns slew limit on address and
+# mask pins, and the LEF with an antenna gate area on every input pin.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$views/$sram.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/$sram.gds"
+lib = { slow = "$views/$sram.lib", typical = "$views/$sram.lib", fast = "$views/$sram.lib" }
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty sets 0.04 ns on its address and mask pins, which no cell meets; the constraints hold them, with every other net, to 0.75 ns"
+
+# SHIFT PORT BUDGETS
+# In shift the functional ports move with the chains and are timed against clk_scan, as the scan
+# ports are, with a fifth of its period outside the block.
+[[timing.port]]
+name = ["rst_*", "link_*", "ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["frame_*", "ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "outside pins, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_toggle", "u_bridge.acknowledge_toggle"]
+stages = 3
+reason = "request and acknowledge toggles of the ring bridge, each into a three-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ring_alive", "u_bridge.core_alive"]
+reason = "the reset state of each bridge half, synchronized in two stages into the other domain, where it resets only the bridge half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_write_data"]
+reason = "access type, address and write data, held while the request toggle is in flight and used in clk_core only after the toggle leaves its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_read_data", "u_bridge.held_bad_addr"]
+reason = "read data and status, held while the acknowledge toggle is in flight and used in clk_ring only after the toggle leaves its synchronizer"
+
+# POWER
+[power]
+workload = "test=workload"
