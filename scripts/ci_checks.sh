@@ -31,7 +31,7 @@ layout_lane() {
   step floorplan_check make check-floorplan
   step floorplan_check_bad make check-floorplan-bad
   step signoff_early make signoff-early
-  step eqcheck make eqcheck
+  step equivalence make equivalence
 }
 
 function_lane &
@@ -43,7 +43,7 @@ wait $layout_pid
 
 passed=0
 failed=0
-for expected in signoff_bench synth place floorplan_check floorplan_check_bad signoff_early eqcheck; do
+for expected in signoff_bench synth place floorplan_check floorplan_check_bad signoff_early equivalence; do
   if [ "$(cat build/ci/$expected.status 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else
