@@ -9,9 +9,9 @@ EQ_SRAM_LIB := $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 EQ_STAGES := $(BUILD)/synth/stages
 EQ_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(EQ_NETLIST) $(BUILD)/synth/cordelia_tcc.v $(EQ_SRAM_LIB)
+equivalence: $(EQ_NETLIST) $(BUILD)/synth/cordelia_tcc.v $(EQ_SRAM_LIB)
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
