@@ -32,9 +32,9 @@
     "files": ["tb/tcc_model.sv", "tb/tcc_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=sparse", "+test=links", "+test=lock", "+test=resets", "+test=full", "+test=masks", "+test=trunc", "+test=ring"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tcc_model.sv",

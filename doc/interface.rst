@@ -205,8 +205,10 @@ Frame slots leave every three cycles (see Frames), and the packet of crossing
 Frames
 ------
 
-frame_strobe is high for one cycle every three cycles from the end of a core
-reset. frame_data changes only at the edge that raises frame_strobe and holds
+After a core reset frame_strobe first rises within 18 clk_core edges of the
+rising edge of rst_core_n, since the frame cadence passes the reset
+synchronizer and the fixed pipeline behind the crossing timer. From then on it
+is high for one cycle every three cycles. frame_data changes only at the edge that raises frame_strobe and holds
 the six words of one frame slot in stream order, word 0 on ``[31:0]``,
 padded with idle words.
 
