@@ -96,9 +96,28 @@ Sizes
 ~~~~~
 
 ``S`` is the number of record slots, set at synthesis within 12 to 48 to bring
-the block nearest 83,000 cells. A packet is at most ``2 + ceil(S / 2)`` words
-(22 at ``S = 40``), written over one crossing at ``W = ceil((2 + ceil(S/2)) /
-3)`` words a cycle (8 at ``S = 40``, 9 at ``S = 48``).
+the block nearest 83,000 cells. It is set to 48, the top of the range: the
+first synthesis gave 75,668 cells at ``S = 40`` and 79,997 at ``S = 48`` (run 1
+in runs/). The crossbar came out at about half of its first estimate, because
+the address half of every record is a constant for each crossbar input and
+reduces to an encoder. The planned size is therefore about 80,000 cells.
+
+A packet is at most ``2 + ceil(S / 2)`` words (26 at ``S = 48``), written over
+one crossing at ``W = ceil((2 + ceil(S/2)) / 3)`` words a cycle (9 at
+``S = 48``, 8 at ``S = 40``).
+
+=====================  =========  ===========
+Unit at ``S = 48``     Cells      Flip-flops
+=====================  =========  ===========
+tcc_crossbar           29,952     2,856
+tcc_group (four)       27,723     5,332
+tcc_packer             7,858      1,402
+tcc_join               6,030      2,374
+tcc_buffer             3,403      1,476
+tcc_frame              2,098      387
+others                 2,933      373
+total                  79,997     14,200
+=====================  =========  ===========
 
 The output carries six words a crossing. A packet of more than six words
 therefore adds to the occupancy, and under sustained load the occupancy
@@ -219,7 +238,7 @@ The cells and macros take about 3.3 mm2 (twelve banks at 0.191 mm2 and about
 Test
 ----
 
-Every flip-flop is replaced by its scan twin (sdfrtp or sdfxtp) after the
+Every flip-flop is replaced by its scan twin (sdfrtp, sdfstp or sdfxtp) after the
 floorplan, and sixteen chains are stitched by location within each region
 after the first placement, one of them for the clk_ring flip-flops, with
 lock-up latches where a chain leaves one gated tree for another. No chain
