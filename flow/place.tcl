@@ -6,19 +6,9 @@ read_db $RESULTS_DIR/2_pdn.odb
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-set modes {}
-foreach {mode sdc} $SDC_FILES {
-  if {![file exists $sdc]} {
-    puts "timing: no constraints for mode $mode ($sdc)"
-  } else {
-    read_sdc -mode $mode $sdc
-    define_scene ss_$mode -mode $mode -liberty [concat $LIB_FILES $ADDITIONAL_LIBS]
-    lappend modes $mode
-  }
-}
-if {[llength $modes]} {
-  set_mode [lindex $modes 0]
-}
+# Placement repairs against func, with shift loaded so that its paths count
+# too.
+read_timing_scenes ss
 set_wire_values
 set_dont_use $DONT_USE_CELLS
 
@@ -26,81 +16,7 @@ set_dont_use $DONT_USE_CELLS
 # Each gate goes onto its trunk tap in the read channel, its enable flip-flop
 # right beside it. Both are fixed before the placer runs.
 lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
-set read_channel_y [expr {([lindex [bank_place 0] 1] + $MACRO_HEIGHT + [lindex [bank_place 3] 1]) / 2.0}]
-
-proc find_gate {name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
-        && [regexp "(^|\[./\])${name}(\[./\]|\$)" [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "expected one clock gate for $name, found [llength $found]"
-  }
-  return [lindex $found 0]
-}
-
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-# Puts an instance on the first free sites of the row at y, from x eastward,
-# and fixes it there.
-proc fix_on_row {inst x y} {
-  set block [ord::get_db_block]
-  set width [[$inst getMaster] getWidth]
-  set target_x [ord::microns_to_dbu $x]
-  set target_y [ord::microns_to_dbu $y]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$target_y < [$box yMin] || $target_y >= [$box yMax]
-        || $target_x < [$box xMin] || $target_x >= [$box xMax]} {
-      continue
-    }
-    set taken {}
-    foreach other [$block getInsts] {
-      if {$other eq $inst || ![$other isPlaced]} {
-        continue
-      }
-      set other_box [$other getBBox]
-      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-        lappend taken [list [$other_box xMin] [$other_box xMax]]
-      }
-    }
-    set site [[$row getSite] getWidth]
-    set row_x [$box xMin]
-    set left [expr {$row_x + (($target_x - $row_x) / $site) * $site}]
-    foreach span [lsort -integer -index 0 $taken] {
-      lassign $span span_left span_right
-      if {$span_right <= $left} {
-        continue
-      }
-      if {$span_left >= $left + $width} {
-        break
-      }
-      set left [expr {$row_x + (($span_right - $row_x + $site - 1) / $site) * $site}]
-    }
-    if {$left + $width > [$box xMax]} {
-      break
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $left [$box yMin]
-    $inst setPlacementStatus FIRM
-    return [expr {$left + $width}]
-  }
-  error "no free sites for [$inst getName] near $x $y"
-}
+set read_channel_y [read_channel_y]
 
 set site_um [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 array set gates_of_enable {}
@@ -127,19 +43,51 @@ foreach enable [array names gates_of_enable] {
   puts "enable [$enable getName] at [ord::dbu_to_microns [lindex [$enable getLocation] 0]] um, driving [llength $rights] of the gates"
 }
 
-# GLOBAL PLACEMENT
-set placement_options {}
-if {[llength $modes]} {
-  lappend placement_options -timing_driven
+# GROUP FENCES
+# Each front-end group is held to its quarter of the band, under the pins of
+# its links. Left free, the groups crowded into the corners of the centre
+# column, and the wires between them and the wings overflowed there.
+set band_top [ord::microns_to_dbu [expr {$core_y0 + $GROUP_BAND_HEIGHT}]]
+set quarter_width [expr {($core_x1 - $core_x0) / $LINK_GROUPS}]
+for {set group_index 0} {$group_index < $LINK_GROUPS} {incr group_index} {
+  set region [odb::dbRegion_create $block fence_fe$group_index]
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu [expr {$core_x0 + $group_index * $quarter_width}]] [ord::microns_to_dbu $core_y0] \
+    [ord::microns_to_dbu [expr {$core_x0 + ($group_index + 1) * $quarter_width}]] $band_top
+  set fence [odb::dbGroup_create $region fence_fe$group_index]
+  set pattern [format {^g_group\\?\[%d\\?\]\.u_group\.} $group_index]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && ![$inst isFixed]} {
+      $fence addInst $inst
+      incr members
+    }
+  }
+  puts "fence fe$group_index: $members cells"
 }
+
+# GLOBAL PLACEMENT
+set placement_options -timing_driven
 if {$GPL_ROUTABILITY_DRIVEN} {
   lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
-# DESIGN REPAIR AND LEGALIZATION
+# DESIGN REPAIR
+# A fanout limit for the flow alone turns the resets, scan_en and test_mode,
+# which reach thousands of flip-flops, into buffer trees.
+foreach mode $TIMING_MODES {
+  set_mode $mode
+  set_max_fanout $MAX_FANOUT [current_design]
+}
+set_mode [lindex $TIMING_MODES 0]
 estimate_parasitics -placement
 repair_design
+report_fanout_trees
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
+join_fences
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
@@ -227,30 +175,12 @@ foreach {name rx0 ry0 rx1 ry1} $regions {
 close $map
 
 # GLOBAL ROUTE
-foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-tee -file $REPORTS_DIR/global_route.log \
-  [list global_route -allow_congestion -verbose -congestion_report_file $REPORTS_DIR/congestion.rpt]
-set route_log [open $REPORTS_DIR/global_route.log]
-set overflow_edges 0
-set overflow_tracks 0
-foreach line [split [read $route_log] \n] {
-  regexp {([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $line -> overflow_edges overflow_tracks
-}
-close $route_log
-puts "global route overflow: $overflow_tracks tracks on $overflow_edges gcell edges"
+route_for_overflow place
+estimate_parasitics -global_routing
 
 # TIMING AT SS
-estimate_parasitics -global_routing
-foreach mode $modes {
-  set scene ss_$mode
-  puts [format "timing %s at ss: setup WNS %.3f ns, TNS %.3f ns" $mode \
-    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene]]
-  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded > $REPORTS_DIR/timing_$mode.rpt
-}
+report_stage_timing place
 
 # RESULTS
 write_db $RESULTS_DIR/3_place.odb
 write_def $RESULTS_DIR/3_place.def
-file copy -force $RESULTS_DIR/3_place.def $RESULTS_DIR/place.def

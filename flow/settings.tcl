@@ -25,7 +25,11 @@ set MACRO_MASTER sky130_sram_1kbyte_1rw1r_32x256_8
 # which also stands in at the slow corner.
 set VIEWS_DIR [file normalize [setting_from_env VIEWS_DIR $FLOW_ROOT/build/views]]
 set ADDITIONAL_LEFS [list $VIEWS_DIR/$MACRO_MASTER.lef]
-set LIB_FILES [list $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+set CORNER_LIBS [dict create \
+  ss $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  tt $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  ff $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set LIB_FILES [list [dict get $CORNER_LIBS ss]]
 set ADDITIONAL_LIBS [list $VIEWS_DIR/$MACRO_MASTER.lib]
 set DONT_USE_CELLS {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
@@ -38,7 +42,7 @@ set CORE_AREA {10.12 10.88 4959.72 1251.2}
 set PLACE_SITE unithd
 set CORE_UTILIZATION 54
 set CORE_UTILIZATION_TOLERANCE 2
-set GROUP_BAND_HEIGHT 100
+set GROUP_BAND_HEIGHT 190
 set MACRO_WIDTH 479.78
 set MACRO_HEIGHT 397.5
 set MACRO_SPACING 60
@@ -78,9 +82,14 @@ set PDN_MACRO_HALO 2
 
 # SCAN
 set SCAN_ENABLE_PORT scan_en
+set SCAN_CHAINS 16
+set SCAN_LOCKUP_CELL sky130_fd_sc_hd__dlxtn_1
+set SCAN_STRIP_HEIGHT 25
 
 # PLACEMENT
 set PLACE_DENSITY 0.55
+set MAX_FANOUT 24
+set PLACE_SETUP_MARGIN 0.1
 set GPL_ROUTABILITY_DRIVEN 1
 set PLACE_SEED 1
 set GATE_TAPS {
@@ -93,6 +102,32 @@ set GATE_TAPS {
   u_gate_bwr_east 0.75
 }
 set DENSITY_BIN 50
+
+# CLOCK TREE
+# A trunk buffer at the slow corner takes about 0.35 ns whatever its wire, so
+# the trunk has few and long stages: two from the root mux to the centre, two
+# from the centre to each branch point and one from there to each front-end
+# tap, 360 to 620 um apart. The pad chains start from estimates and are tuned.
+set CLOCK_CORNERS {ss tt ff}
+set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
+set TRUNK_NORTH_STAGES 2
+set TRUNK_BRANCH_STAGES 2
+set TRUNK_TAP_STAGES 1
+set PAD_CELL sky130_fd_sc_hd__clkbuf_4
+set PAD_CELL_DELAY 0.15
+set PAD_STAGES_CENTRE 5
+set PAD_STAGES_BRANCH 2
+set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
+set CTS_BUFFERS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CTS_CLUSTER_SIZE 32
+set CTS_MAX_SKEW 0.3
+set ROOT_CELL sky130_fd_sc_hd__clkbuf_8
+set ROOT_CELL_DELAY 0.25
+# Root buffers on the early trees moved the latest tree later in every round
+# (8.4, 12.8 and 17.8 ns), so the leaf target is left to the tree builder.
+set LEAF_TARGET_ROUNDS 0
+set CTS_SETUP_MARGIN 0.05
+set CTS_HOLD_MARGIN 0.1
 
 # ROUTING
 set MIN_ROUTING_LAYER met1
@@ -136,6 +171,117 @@ proc bank_place {index} {
   return [list $x $y $orient]
 }
 
+proc read_channel_y {} {
+  global MACRO_HEIGHT
+  return [expr {([lindex [bank_place 0] 1] + $MACRO_HEIGHT + [lindex [bank_place 3] 1]) / 2.0}]
+}
+
+proc find_gate {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+        && [regexp "(^|\[./\])${name}(\[./\]|\$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one clock gate for $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# Puts an instance on the first free sites of the row at y, from x eastward,
+# and fixes it there.
+proc fix_on_row {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set target_x [ord::microns_to_dbu $x]
+  set target_y [ord::microns_to_dbu $y]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$target_y < [$box yMin] || $target_y >= [$box yMax]
+        || $target_x < [$box xMin] || $target_x >= [$box xMax]} {
+      continue
+    }
+    set taken {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        lappend taken [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    set site [[$row getSite] getWidth]
+    set row_x [$box xMin]
+    set left [expr {$row_x + (($target_x - $row_x) / $site) * $site}]
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span span_left span_right
+      if {$span_right <= $left} {
+        continue
+      }
+      if {$span_left >= $left + $width} {
+        break
+      }
+      set left [expr {$row_x + (($span_right - $row_x + $site - 1) / $site) * $site}]
+    }
+    if {$left + $width > [$box xMax]} {
+      break
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+    return [expr {$left + $width}]
+  }
+  error "no free sites for [$inst getName] near $x $y"
+}
+
+# Cells that repair and the tree builder add inside a group fence join its
+# group, or the legalizer moves them out of the fence.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences: $joined added cells joined their group fence"
+}
+
 proc bank_index {name} {
   if {[regexp {u_bank_([0-9]+)([^0-9]|$)} $name -> index]} {
     return $index
@@ -143,16 +289,153 @@ proc bank_index {name} {
   return -1
 }
 
-proc read_libraries {} {
-  global TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS
+proc read_libraries {{corners ss}} {
+  global TECH_LEF SC_LEF ADDITIONAL_LEFS CORNER_LIBS ADDITIONAL_LIBS
   read_lef $TECH_LEF
   read_lef $SC_LEF
   foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
   }
-  foreach lib [concat $LIB_FILES $ADDITIONAL_LIBS] {
+  foreach corner $corners {
+    read_liberty [dict get $CORNER_LIBS $corner]
+  }
+  foreach lib $ADDITIONAL_LIBS {
     read_liberty $lib
   }
+}
+
+# One scene a mode and corner, named CORNER_MODE. The SRAM has only its
+# typical view, which stands in at every corner.
+proc read_timing_scenes {corners} {
+  global SDC_FILES CORNER_LIBS ADDITIONAL_LIBS TIMING_MODES TIMING_CORNERS
+  set TIMING_MODES {}
+  set TIMING_CORNERS $corners
+  foreach {mode sdc} $SDC_FILES {
+    if {![file exists $sdc]} {
+      error "no constraints for mode $mode ($sdc)"
+    }
+    read_sdc -mode $mode $sdc
+    foreach corner $corners {
+      define_scene ${corner}_$mode -mode $mode -liberty [concat [list [dict get $CORNER_LIBS $corner]] $ADDITIONAL_LIBS]
+    }
+    lappend TIMING_MODES $mode
+  }
+  set_mode [lindex $TIMING_MODES 0]
+}
+
+# Setup at the slow and typical corners, hold at the fast one.
+proc report_stage_timing {stage} {
+  global TIMING_MODES TIMING_CORNERS REPORTS_DIR
+  foreach mode $TIMING_MODES {
+    foreach corner $TIMING_CORNERS {
+      set scene ${corner}_$mode
+      if {$corner ne "ff"} {
+        puts [format "timing %s at %s: setup WNS %.3f ns, TNS %.3f ns" $mode $corner \
+          [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene]]
+      }
+      if {$corner eq "ff" || [llength $TIMING_CORNERS] == 1} {
+        puts [format "timing %s at %s: hold WNS %.3f ns, TNS %.3f ns" $mode $corner \
+          [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+      }
+    }
+    set slow [lindex $TIMING_CORNERS 0]_$mode
+    report_checks -path_delay max -scenes $slow -group_path_count 5 -format full_clock_expanded \
+      > $REPORTS_DIR/${stage}_setup_$mode.rpt
+    set fast [lindex $TIMING_CORNERS end]_$mode
+    report_checks -path_delay min -scenes $fast -group_path_count 5 -format full_clock_expanded \
+      > $REPORTS_DIR/${stage}_hold_$mode.rpt
+  }
+}
+
+# Buffer trees of the wide control nets: scan_en, test_mode and every net
+# that reaches the reset pins of the flip-flops, followed from its first cell
+# that is not a buffer.
+proc is_buffer {inst} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]
+}
+
+proc report_fanout_trees {} {
+  global SCAN_ENABLE_PORT
+  set block [ord::get_db_block]
+  set roots {}
+  foreach port [list $SCAN_ENABLE_PORT test_mode] {
+    set net [[$block findBTerm $port] getNet]
+    if {$net ne "NULL"} {
+      lappend roots $port $net
+    }
+  }
+  set seen {}
+  foreach inst [$block getInsts] {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+      continue
+    }
+    set net [$reset getNet]
+    while {1} {
+      set driver [driver_of [lindex [$net getITerms] 0]]
+      if {$driver eq "NULL" || ![is_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[$net getName] ni $seen} {
+      lappend seen [$net getName]
+      lappend roots "reset [$net getName]" $net
+    }
+  }
+  foreach {name root} $roots {
+    set buffers 0
+    set sinks 0
+    set widest 0
+    set depth 0
+    set level [list $root]
+    while {[llength $level]} {
+      set next {}
+      foreach net $level {
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          incr loads
+          set inst [$iterm getInst]
+          if {[is_buffer $inst]} {
+            incr buffers
+            foreach out [$inst getITerms] {
+              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend next [$out getNet]
+              }
+            }
+          } else {
+            incr sinks
+          }
+        }
+        set widest [expr {max($widest, $loads)}]
+      }
+      incr depth
+      set level $next
+    }
+    puts "fanout tree $name: $sinks loads, $buffers buffers in $depth levels, widest net $widest loads"
+  }
+}
+
+# Global route to judge a stage by its overflow at the layer adjustments of
+# the routing stage.
+proc route_for_overflow {stage} {
+  global ROUTING_LAYER_ADJUSTMENTS REPORTS_DIR
+  foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set log $REPORTS_DIR/${stage}_global_route.log
+  tee -file $log [list global_route -allow_congestion -verbose -congestion_report_file $REPORTS_DIR/${stage}_congestion.rpt]
+  set edges 0
+  set tracks 0
+  set route_log [open $log]
+  foreach line [split [read $route_log] \n] {
+    regexp {([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $line -> edges tracks
+  }
+  close $route_log
+  puts "global route overflow: $tracks tracks on $edges gcell edges"
 }
 
 proc set_wire_values {} {

@@ -29,7 +29,7 @@ proc um {value} {
 proc run_checks {} {
   global placed_def MACRO_MASTER MACRO_WING_BANKS MACRO_HALO_X MACRO_HALO_Y CORE_UTILIZATION
   global CORE_UTILIZATION_TOLERANCE DIE_AREA CORE_AREA GROUP_BAND_HEIGHT LINK_GROUPS LINKS_PER_GROUP
-  global MACRO_SPACING SOUTH_MIDDLE_PINS SOUTH_MIDDLE_WIDTH NORTH_PINS WEST_PINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  global MACRO_SPACING SCAN_CHAINS SOUTH_MIDDLE_PINS SOUTH_MIDDLE_WIDTH NORTH_PINS WEST_PINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
   # DESIGN
   if {![file exists $placed_def]} {
@@ -296,7 +296,8 @@ proc run_checks {} {
   if {$chains == 0} {
     result scan_chains 1 "not stitched yet: no scan_in port reaches an SCD pin"
   } else {
-    result scan_chains [expr {$chains == $scan_inputs}] "$chains chains start at the $scan_inputs scan_in ports"
+    result scan_chains [expr {$chains == $scan_inputs && $chains == $SCAN_CHAINS}] \
+      "$chains chains start at the $scan_inputs scan_in ports, planned $SCAN_CHAINS"
   }
 
   # ROUTING LAYERS

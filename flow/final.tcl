@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count 8
+file mkdir $REPORTS_DIR
+
+# CORNERS
+# Name, cell Liberty and extraction rules of each corner. The SRAM has a
+# typical view only, which stands in at all three.
+set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set CORNERS [dict create \
+  ss_100C_1v60 [list $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre] \
+  tt_025C_1v80 [list $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $RC_RULES_DIR/rules.openrcx.sky130A.nom.calibre] \
+  ff_n40C_1v95 [list $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $RC_RULES_DIR/rules.openrcx.sky130A.min.calibre]]
+set FINAL_BASE $RESULTS_DIR/$DESIGN_NAME
+
+# TIMING VIEW OF ONE CORNER
+# Each corner's Liberty view is written in a session of its own, with only that
+# corner's cells loaded, because with several corners loaded the fast view takes
+# the slow clock-to-output. The constraints lose their set_driving_cell lines,
+# which name the slow library and would be counted into every arc.
+set view_corner [setting_from_env VIEW_CORNER ""]
+if {$view_corner ne ""} {
+  if {![dict exists $CORNERS $view_corner]} {
+    error "unknown corner $view_corner"
+  }
+  set corner $view_corner
+  set cell_lib [lindex [dict get $CORNERS $corner] 0]
+  read_lef $TECH_LEF
+  read_lef $SC_LEF
+  foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+  }
+  read_liberty $cell_lib
+  foreach lib $ADDITIONAL_LIBS {
+    read_liberty $lib
+  }
+  read_db $RESULTS_DIR/6_final.odb
+
+  set source [open [dict get $SDC_FILES func]]
+  set view_sdc $RESULTS_DIR/view.$corner.sdc
+  set target [open $view_sdc w]
+  foreach line [split [read $source] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  read_spef $FINAL_BASE.$corner.spef
+  puts [format "timing func at %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
+  write_timing_model -library_name ${DESIGN_NAME}_$corner $FINAL_BASE.$corner.lib
+  exit
+}
+
+read_libraries
+read_db $RESULTS_DIR/5_route.odb
+
+# FILL
+# Plain fill only: decap cells placed after routing can break spacing to the
+# wires already there.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+report_design_area
+
+# LAYOUT AND NETLIST
+# The netlist leaves out fill and tap cells, which have no function. Diodes and
+# the scan chains stay in.
+write_db $RESULTS_DIR/6_final.odb
+write_def $FINAL_BASE.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $FINAL_BASE.v
+write_abstract_lef -bloat_occupied_layers $FINAL_BASE.lef
+
+# CONSTRAINTS BY MODE
+set ::clock_tree_built 1
+set modes {}
+foreach {mode sdc} $SDC_FILES {
+  if {![file exists $sdc]} {
+    error "no constraints for mode $mode ($sdc)"
+  }
+  read_sdc -mode $mode $sdc
+  write_sdc -mode $mode $FINAL_BASE.$mode.sdc
+  lappend modes $mode
+}
+set_mode [lindex $modes 0]
+set_wire_values
+
+# PARASITICS BY CORNER
+dict for {corner files} $CORNERS {
+  lassign $files cell_lib rules
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $rules
+  write_spef $FINAL_BASE.$corner.spef
+}
+
+# TIMING AT SS
+read_spef -name ss $FINAL_BASE.ss_100C_1v60.spef
+foreach mode $modes {
+  set scene ss_$mode
+  define_scene $scene -mode $mode -liberty [concat $LIB_FILES $ADDITIONAL_LIBS] -spef ss
+  puts [format "timing %s at ss, extracted: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $mode \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded > $REPORTS_DIR/final_timing_$mode.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded > $REPORTS_DIR/final_hold_$mode.rpt
+}

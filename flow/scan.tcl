@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $NUM_CORES
+file mkdir $REPORTS_DIR
+read_libraries {ss ff}
+read_db $RESULTS_DIR/3_place.odb
+
+# CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+add_global_connection -net $POWER_NET -inst_pattern .* -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net $GROUND_NET -inst_pattern .* -pin_pattern {^(VGND|VNB)$} -ground
+global_connect
+
+# LEGALIZATION
+join_fences
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# TIMING
+read_timing_scenes {ss ff}
+set_wire_values
+set_dont_use $DONT_USE_CELLS
+estimate_parasitics -placement
+report_stage_timing scan
+
+# RESULTS
+write_db $RESULTS_DIR/3_scan.odb
+write_def $RESULTS_DIR/3_scan.def
+file copy -force $RESULTS_DIR/3_scan.def $RESULTS_DIR/place.def
