@@ -1,0 +1,121 @@
+# CELL ROLES ON A CLOCK NET
+# Cells are told apart by their sky130_fd_sc_hd names. A clock that reaches
+# any other cell or pin is reported as unexpected, so that a new kind of cell
+# on the tree stops the checks instead of being miscounted.
+proc clock_cell_role {inst pin} {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    return [expr {[regexp {^clk[0-9]+$} $pin] ? "macro" : "unexpected"}]
+  }
+  set cell [regsub {^sky130_fd_sc_hd__} [$master getName] {}]
+  if {[regexp {^s?dlclkp_[0-9]+$} $cell]} {
+    return [expr {$pin eq "CLK" ? "gate" : "unexpected"}]
+  }
+  if {[regexp {^mux2_[0-9]+$} $cell]} {
+    return [expr {$pin in {A0 A1} ? "pass" : "unexpected"}]
+  }
+  if {[regexp {^(clk)?buf_|^bufbuf_|^clkdlybuf4s[0-9]+_|^dlygate4sd[0-9]_|^dlymetal6s[0-9]s_} $cell]} {
+    return [expr {$pin eq "A" ? "pass" : "unexpected"}]
+  }
+  if {[regexp {^(clk)?inv_|^clkinvlp_|^bufinv_} $cell]} {
+    return [expr {$pin eq "A" ? "pass" : "unexpected"}]
+  }
+  if {[regexp {^s?e?df[a-z]+_[0-9]+$} $cell]} {
+    return [expr {$pin in {CLK CLK_N} ? "flop" : "unexpected"}]
+  }
+  if {[regexp {^dl[a-z]+_[0-9]+$} $cell]} {
+    return [expr {$pin in {GATE GATE_N} ? "latch" : "unexpected"}]
+  }
+  return unexpected
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# CLOCK WALK
+# Follows the clock from a port through muxes, buffers, inverters and clock
+# gates. Returns a dict with the sinks (pin name, role, gates passed), the
+# cells it passed through and the pins it could not place.
+proc clock_walk {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no port $port_name with a net"
+  }
+  set sinks {}
+  set passed {}
+  set gates {}
+  set unexpected {}
+  set seen [dict create]
+  set stack [list [list [$port getNet] {}]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net above
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] ne $port_name} {
+        lappend unexpected "port [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set role [clock_cell_role $inst $pin]
+      switch $role {
+        pass {
+          lappend passed $inst
+          set next [output_net $inst]
+          if {$next ne "NULL"} {
+            lappend stack [list $next $above]
+          }
+        }
+        gate {
+          lappend gates [list [$inst getName] $above]
+          set next [output_net $inst]
+          if {$next ne "NULL"} {
+            lappend stack [list $next [concat $above [list [$inst getName]]]]
+          }
+        }
+        unexpected {
+          lappend unexpected "[$inst getName]/$pin ([[$inst getMaster] getName])"
+        }
+        default {
+          lappend sinks [list [$iterm getName] $role $above]
+        }
+      }
+    }
+  }
+  return [dict create sinks $sinks passed $passed gates $gates unexpected $unexpected]
+}
+
+# DESIGN INPUT
+# A DEF is read as placed; a Verilog netlist is linked under its top module.
+proc read_design {path top} {
+  global TECH_LEF SC_LEF ADDITIONAL_LEFS
+  if {![file exists $path]} {
+    error "no design file $path"
+  }
+  read_lef $TECH_LEF
+  read_lef $SC_LEF
+  foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+  }
+  if {[string match *.def $path]} {
+    read_def $path
+  } else {
+    read_verilog $path
+    link_design $top
+  }
+}
