@@ -15,12 +15,16 @@ PNR_VIEWS   := $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/vie
 PNR_FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl $(PNR_NETLIST) $(PNR_VIEWS)
 PNR_PDN_INPUTS       := flow/settings.tcl flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE_INPUTS     := flow/settings.tcl flow/place.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
+PNR_SCAN_INPUTS      := flow/settings.tcl flow/scan.tcl flow/scan_stitch.tcl $(PNR_SDC) $(PNR_DIR)/3_place.odb
+PNR_CTS_INPUTS       := flow/settings.tcl flow/cts.tcl $(PNR_SDC) $(PNR_DIR)/3_scan.odb
 
-.PHONY: floorplan pdn place check-floorplan check-floorplan-bad layout-picture pnr-force
+.PHONY: floorplan pdn place scan cts check-floorplan check-floorplan-bad layout-picture pnr-force
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
-place: $(PNR_DIR)/place.def
+place: $(PNR_DIR)/3_place.odb
+scan: $(PNR_DIR)/place.def
+cts: $(PNR_DIR)/4_cts.odb
 
 # Writes the checksum file only when the sums differ, so that its date moves
 # with its content.
@@ -51,6 +55,12 @@ $(PNR_SUMS)/pdn.sum: pnr-force $(PNR_DIR)/1_floorplan.odb
 $(PNR_SUMS)/place.sum: pnr-force $(PNR_DIR)/2_pdn.odb
 	$(call pnr_checksum,$(PNR_PLACE_INPUTS))
 
+$(PNR_SUMS)/scan.sum: pnr-force $(PNR_DIR)/3_place.odb
+	$(call pnr_checksum,$(PNR_SCAN_INPUTS))
+
+$(PNR_SUMS)/cts.sum: pnr-force $(PNR_DIR)/3_scan.odb
+	$(call pnr_checksum,$(PNR_CTS_INPUTS))
+
 $(PNR_DIR)/1_floorplan.odb: $(PNR_SUMS)/floorplan.sum
 	$(call pnr_stage,floorplan,1_floorplan)
 
@@ -59,10 +69,20 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_SUMS)/pdn.sum
 
 $(PNR_DIR)/3_place.odb: $(PNR_SUMS)/place.sum
 	$(call pnr_stage,place,3_place)
-	@grep -h "^placement density\|^global route overflow\|^timing " $(PNR_LOGS)/3_place.log
+	@grep -h "^placement density\|^global route overflow\|^timing \|^fanout tree" $(PNR_LOGS)/3_place.log
 
-$(PNR_DIR)/place.def: $(PNR_DIR)/3_place.odb
-	@test -f $@ || cp $(PNR_DIR)/3_place.def $@
+# The scan stage also writes place.def, the stitched placement that the
+# floorplan check and the early sign-off read.
+$(PNR_DIR)/3_scan.odb: $(PNR_SUMS)/scan.sum
+	$(call pnr_stage,scan,3_scan)
+	@grep -h "^scan chains\|^timing " $(PNR_LOGS)/3_scan.log
+
+$(PNR_DIR)/place.def: $(PNR_DIR)/3_scan.odb
+	@test -f $@ || cp $(PNR_DIR)/3_scan.def $@
+
+$(PNR_DIR)/4_cts.odb: $(PNR_SUMS)/cts.sum
+	$(call pnr_stage,cts,4_cts)
+	@grep -h "^pad \|^leaf target\|^clock \|^tap \|^global route overflow\|^timing " $(PNR_LOGS)/4_cts.log
 
 pnr-force:
 

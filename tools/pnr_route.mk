@@ -1,0 +1,85 @@
+# ROUTING AND FINAL VIEWS
+# Routing reads the clock tree stage of PNR_DIR, and the final stage writes the
+# hand-off views beside it. As with the earlier stages, a stage reruns when the
+# checksum of its inputs changes, not on file dates.
+PNR_DIR        ?= $(BUILD)/pnr
+ROUTE_THREADS  := 8
+ROUTE_TOOL     := laypnr
+ROUTE_SUMS     := $(PNR_DIR)/sums
+ROUTE_LOGS     := $(PNR_DIR)/logs
+ROUTE_ENV       = RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(ROUTE_THREADS)
+ROUTE_SDC      := $(wildcard constraints/*.sdc)
+ROUTE_VIEWS    := $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+ROUTE_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ROUTE_MODES    := func shift
+
+ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/4_cts.odb
+FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+
+# GDS MERGE
+SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+GDS_LAYERS   := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS_LEFS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+                $(abspath $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef)
+
+FINAL_FILES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).v $(PNR_DIR)/$(TOP).lef \
+               $(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/$(TOP).$(mode).sdc) \
+               $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/$(TOP).$(corner).spef $(PNR_DIR)/$(TOP).$(corner).lib) \
+               $(PNR_DIR)/$(TOP).gds
+
+.PHONY: route final
+
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/$(TOP).gds
+
+define route_checksum
+	@mkdir -p $(ROUTE_SUMS)
+	@{ echo "threads $(ROUTE_THREADS)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one session with the given environment, keeps its log and wall time,
+# and removes the stage's results when it fails.
+define route_session
+	@mkdir -p $(ROUTE_LOGS)
+	@start=$$(date +%s); \
+	if $(ROUTE_ENV) $(2) $(ROUTE_TOOL) -no_init -threads $(ROUTE_THREADS) -exit flow/$(1).tcl > $(ROUTE_LOGS)/$(3).log 2>&1; then \
+	  echo "$(3): $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/$(3).time; \
+	else \
+	  rm -f $(4); \
+	  echo "$(3) failed, last lines of $(ROUTE_LOGS)/$(3).log:"; tail -n 20 $(ROUTE_LOGS)/$(3).log; exit 1; \
+	fi
+endef
+
+$(ROUTE_SUMS)/route.sum: pnr-force $(PNR_DIR)/4_cts.odb $(ROUTE_VIEWS)
+	$(call route_checksum,$(ROUTE_INPUTS))
+
+$(ROUTE_SUMS)/final.sum: pnr-force $(PNR_DIR)/5_route.odb $(ROUTE_VIEWS)
+	$(call route_checksum,$(FINAL_INPUTS))
+
+# ROUTE
+$(PNR_DIR)/5_route.odb: $(ROUTE_SUMS)/route.sum
+	$(call route_session,route,,5_route,$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def)
+	@grep -h "^global route overflow\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_route.log
+
+# FINAL VIEWS AND GDS
+# The layout, netlist, constraints, parasitics and abstract come from one
+# session, and each corner's Liberty view from a session of its own.
+$(PNR_DIR)/$(TOP).gds: $(ROUTE_SUMS)/final.sum
+	@rm -f $(FINAL_FILES)
+	$(call route_session,final,,6_final,$(FINAL_FILES))
+	@grep -h "^timing " $(ROUTE_LOGS)/6_final.log
+	$(call route_session,final,VIEW_CORNER=ss_100C_1v60,6_final_ss_100C_1v60,$(FINAL_FILES))
+	$(call route_session,final,VIEW_CORNER=tt_025C_1v80,6_final_tt_025C_1v80,$(FINAL_FILES))
+	$(call route_session,final,VIEW_CORNER=ff_n40C_1v95,6_final_ff_n40C_1v95,$(FINAL_FILES))
+	@grep -h "^timing " $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_LOGS)/6_final_$(corner).log)
+	@start=$$(date +%s); \
+	if klayout -b -r flow/merge_gds.py -rd def=$(abspath $(PNR_DIR)/$(TOP).def) -rd lefs="$(GDS_LEFS)" \
+	    -rd gds="$(SC_GDS) $(SRAM_GDS)" -rd map=$(GDS_LAYERS) -rd out=$(abspath $@).part > $(ROUTE_LOGS)/6_gds.log 2>&1; then \
+	  mv $@.part $@; echo "6_gds: $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/6_gds.time; \
+	else \
+	  rm -f $@.part; echo "GDS merge failed, last lines of $(ROUTE_LOGS)/6_gds.log:"; tail -n 20 $(ROUTE_LOGS)/6_gds.log; exit 1; \
+	fi
+	@grep -h "^merge_gds" $(ROUTE_LOGS)/6_gds.log
