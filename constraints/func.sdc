@@ -78,9 +78,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # SCAN PORTS
-# scan_in drives only scan data pins, which scan_en at 0 leaves untimed. scan_out is not sampled in
-# this mode, but each chain's last flip-flop still drives it, so it gets a clk_core budget of 0 ns
-# outside the block and stays timed without an exception.
+# In this mode scan_in reaches only the scan data pins of the first flip-flop
+# of each chain, and scan_out is not sampled, but each chain's last flip-flop
+# still drives it. Both get a clk_core budget of 0 ns outside the block, so
+# they stay timed without an exception.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 0.0 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max 0.0 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs

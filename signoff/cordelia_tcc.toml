@@ -49,6 +49,29 @@ name = ["frame_*", "ring_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 
+# SCAN PORT BUDGETS
+# Our own choice: in func the chains' ends get no time outside the block, and
+# in shift a fifth of the clk_scan period, as the functional ports do.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
