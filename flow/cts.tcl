@@ -55,7 +55,7 @@ proc trunk_cell {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm X] connect $net
   $net setSigType CLOCK
   fix_on_row $inst $x $y
