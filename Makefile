@@ -4,13 +4,13 @@ CONFIG  := signoff/$(TOP).toml
 
 .PHONY: all check signoff-bench signoff-early signoff clean
 
-all: place
+all: final
 
 include $(sort $(wildcard tools/*.mk))
 
 # SIGN-OFF
 signoff-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 signoff-early: $(BUILD)/pnr/place.def
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early

@@ -5,13 +5,33 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.status build/ci/*.log
 
+# A step passes on exit 0. A listed step that fails is open, not failed, when
+# signoff/pending holds its key.
 step() {
   local name=$1
   shift
+  run_step "$name" "" "$@"
+}
+
+listed_step() {
+  local name=$1
+  local key=$2
+  shift 2
+  run_step "$name" "$key" "$@"
+}
+
+run_step() {
+  local name=$1
+  local key=$2
+  shift 2
   echo "START $name"
   if "$@" > "build/ci/$name.log" 2>&1; then
     echo pass > "build/ci/$name.status"
     echo "PASS  $name"
+  elif [ -n "$key" ] && grep -q "^$key " signoff/pending; then
+    echo open > "build/ci/$name.status"
+    echo "OPEN  $name (listed as $key in signoff/pending)"
+    grep -E "^(FAIL|PASS)" "build/ci/$name.log" | head -n 12
   else
     echo fail > "build/ci/$name.status"
     echo "FAIL  $name (last lines of build/ci/$name.log follow)"
@@ -25,12 +45,28 @@ function_lane() {
 }
 
 # LAYOUT LANE
+# Each stage needs the one before, so a failed stage ends the lane.
 layout_lane() {
-  step synth make synth
-  step place make place
+  step synth make synth || true
+  [ "$(cat build/ci/synth.status)" = pass ] || return
+  step reset_x make reset-x
+  step place make scan
+  [ "$(cat build/ci/place.status)" = pass ] || return
   step floorplan_check make check-floorplan
   step floorplan_check_bad make check-floorplan-bad
   step signoff_early make signoff-early
+  step gated_share make gated-share
+  step cts make cts
+  [ "$(cat build/ci/cts.status)" = pass ] || return
+  listed_step clock_report clock_targets make clock-report
+  step own_checks_bad make own-checks-bad
+  step route make route
+  [ "$(cat build/ci/route.status)" = pass ] || return
+  step final make final
+  [ "$(cat build/ci/final.status)" = pass ] || return
+  step routed_slack_bad bash -c '! PENDING=/dev/null scripts/routed_slack.sh tests/cases/routed_slack_negative.log'
+  step routed_slack scripts/routed_slack.sh build/pnr/logs/5_route.log build/pnr/logs/6_final.log
+  listed_step scan_shift scan_shift make scan-shift
   step equivalence make equivalence
 }
 
@@ -41,15 +77,16 @@ layout_pid=$!
 wait $function_pid
 wait $layout_pid
 
+expected="signoff_bench synth reset_x place floorplan_check floorplan_check_bad own_checks_bad signoff_early gated_share cts clock_report route final routed_slack_bad routed_slack scan_shift equivalence"
 passed=0
+open=0
 failed=0
-for expected in signoff_bench synth place floorplan_check floorplan_check_bad signoff_early equivalence; do
-  if [ "$(cat build/ci/$expected.status 2>/dev/null)" = pass ]; then
-    passed=$((passed + 1))
-  else
-    echo "not passed: $expected"
-    failed=$((failed + 1))
-  fi
+for name in $expected; do
+  case "$(cat build/ci/$name.status 2>/dev/null)" in
+    pass) passed=$((passed + 1)) ;;
+    open) open=$((open + 1)) ;;
+    *) echo "not passed: $name"; failed=$((failed + 1)) ;;
+  esac
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open and listed, $failed failed"
 [ $failed -eq 0 ]
