@@ -155,6 +155,16 @@ and the bench run or layout run that covers it. Bench runs are named by their
      - The record count is capped at ``S``. The truncation flag is set
        whenever fewer records are sent than survived.
      - ``full``
+   * - P1
+     - The first placement found the front end at about 28,000 cells, not
+       10,000, in a 100 um group band. Groups 1 and 2 crowded into the corners
+       of the centre column and global routing overflowed there (7,324
+       tracks), which also takes tracks from R11's channels.
+     - high
+     - A 190 um band with each group fenced to its quarter. The channels
+       narrow to 85.1 um, which the global route of the clock-tree stage
+       passed with no overflow.
+     - global route overflow of the placement and clock-tree stages
 
 Cases not reached by the review and left to the design: masking or unmasking
 a whole group mid-traffic, the shift mux switching between two running

@@ -182,18 +182,25 @@ In shift the gates are opened by scan_en on their SCE pins.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The first estimate is taken from the slow Liberty. It is derived again from
-the trunk as built (see runs/).
+The first estimate was taken from the slow Liberty. The trunk as built (run 4
+in runs/) gives the figures in the right-hand column, which miss the limits.
 
-=================================  ===============
-Part at ss, 1.60 V, 100 C          Budget
-=================================  ===============
-root mux and run to the centre     1.0 ns
-trunk to the taps                  1.3 ns
-regional gate                      0.5 ns
-tree below the gates               at most 1.6 ns
-insertion (limit 4.5 ns)           at most 4.4 ns
-=================================  ===============
+=================================  ===============  ====================
+Part at ss, 1.60 V, 100 C          First budget     As built (run 4)
+=================================  ===============  ====================
+root mux to the regional gates     2.8 ns           3.1 to 3.3 ns
+tree below the gates               at most 1.6 ns   1.8 to 4.8 ns
+insertion (limit 4.5 ns)           at most 4.4 ns   8.03 ns
+skew (limit 0.6 ns)                                 3.47 ns
+spread at the gates (limit 0.2)                     0.19 ns
+=================================  ===============  ====================
+
+The trunk meets its own aim, one arrival at all seven gates, at every corner
+(0.19, 0.12 and 0.08 ns at ss, tt and ff). It is 0.4 ns slower than planned
+because each trunk run is about 1.9 mm of wire. The trees below the gates are
+the part to redesign. The bank-write and join trees span a whole wing or the
+centre column from one root, and no step yet brings the regions to one leaf
+target.
 
 The enable of a gate is launched at the leaf clock, about 4.0 ns, and checked
 at the gate's clock pin, about 2.3 ns, one period later. It keeps about
@@ -211,8 +218,12 @@ Floorplan
 The core is 4,950 x 1,240 um, long axis east to west, between the receiver
 block on the south edge and the serializers on the north.
 
-- Group band: the south 100 um, fe0 to fe3 from west to east, each under the
-  pins of its six links.
+- Group band: the south 190 um, fe0 to fe3 from west to east, each fenced
+  to the quarter under the pins of its six links. The front end came out at
+  about 28,000 cells (4 x 72,000 um2 with about 20% for repair), and at about
+  37% density over 4,950 um it needs 190 um. Without the fences, groups 1 and
+  2 crowded into the corners of the centre column and global routing
+  overflowed there at every band height tried (160 to 250 um).
 - Bank wings: three banks a row and two rows on each side of the centre
   column. Every bank has 60 um on both sides, so a wing is
   ``3 x 479.78 + 4 x 60 = 1,679`` um wide and its outer banks stand 60 um in
@@ -221,8 +232,9 @@ block on the south edge and the serializers on the north.
   above the group band and its read data faces north into the shared read
   channel. The upper row is mirrored about x, so its read data faces south
   into the read channel and its write pins face a write channel on the north
-  edge. The three channels share the ``1,240 - 100 - 2 x 397.5 = 345`` um
-  left, about 115 um each.
+  edge. The three channels share the ``1,240.32 - 190 - 2 x 397.5 = 255.3`` um
+  left, 85.1 um each. Each bank row's top edge stands 0.8 um above a
+  multiple of 6.9 um.
 - Centre column: ``4,950 - 2 x 1,679 = 1,592`` um wide above the group band.
   The join, prefix and crossbar take its south 800 um, the packer and frame
   builder its north 240 um, under the frame pins.
@@ -232,8 +244,8 @@ block on the south edge and the serializers on the north.
   the macros, block supply pins on met5. Signals and clocks route on met1 to
   met4.
 
-The cells and macros take about 3.3 mm2 (twelve banks at 0.191 mm2 and about
-1.0 mm2 of cells), 54% of the 6.14 mm2 core.
+The cells and macros take about 3.36 mm2 (twelve banks at 0.191 mm2 and
+1.07 mm2 of placed cells), 54.7% of the 6.14 mm2 core.
 
 Test
 ----

@@ -1,0 +1,41 @@
+Run 2: first bench, coverage and mutant draw
+============================================
+
+The ten bench runs were taken through sign-off's function checks on the RTL
+of commit 52acdca with the bench of commit 6c727cb
+(``signoff run ... --only lock,design,bench,mutants,coverage``).
+
+==============================  =========================================
+Check                           Result
+==============================  =========================================
+design                          pass
+bench                           pass, ten runs
+coverage                        pass (lines and branches at least 90%)
+mutants, all modules            23 of 30 caught, bar 26: fail
+mutants, control logic          pass
+cycles per crossing             3
+empty-buffer latency            15 cycles (limit 18)
+==============================  =========================================
+
+Before this run the bench failed one check in every run: the first
+frame_strobe after a core reset came 16 edges after rst_core_n rose, where
+the bench allowed 9. The interface had said only "from the end of a core
+reset". The cadence passes the reset synchronizer and the fixed pipeline
+behind the crossing timer, so the interface now bounds the first strobe to 18
+edges, and the bench checks that bound.
+
+Survivors over all modules:
+
+- tcc_buffer, the cap of incoming words at ``W`` with one bit of ``W``
+  inverted;
+- tcc_packer, ``valid_6`` without its reset;
+- the top, ``en_fe_q[1]`` stuck at 1 (group 1's clock always on);
+- tcc_crossbar, a code bit stuck at 1 for a group-2 cell in slot 39 and a
+  group-3 cell in slot 35, slots that the bench's survivor patterns did not
+  reach from those groups;
+- tcc_config, the threshold step compare that times ``access_done``;
+- tcc_link_capture, ``busy`` with ``entry1_valid`` inverted, which only moves
+  the group's clock request.
+
+Each gets a better test. The mutant check stays in signoff/pending until it
+passes.

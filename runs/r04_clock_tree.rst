@@ -1,0 +1,56 @@
+Run 4: clock trunk, tree, routing and final views
+=================================================
+
+The flow of the working tree after commit 6c727cb (190 um band, fences,
+sixteen chains, the planned trunk) was run from synthesis to the GDS in a
+clean build folder with 8 threads.
+
+==================  ==========  ==============================================
+Stage               Time        Result
+==================  ==========  ==============================================
+placement           114 s       overflow 11,815; WNS -2.76 ns, TNS -254 ns
+scan                5 s         16 chains (15 of 936 or 937, one of 152 on
+                                clk_ring), 29 lock-up latches
+clock tree          335 s       overflow 0; func setup -0.004 ns at ss, hold
+                                +0.100 ns at ff; shift hold +0.009 ns at ff
+route               431 s       0 router DRC violations, 0 antenna
+                                violations by the router, 10,076 diodes
+final views, GDS    about 90 s  DEF, netlist, LEF, SDC by mode, SPEF and
+                                Liberty by corner, GDS
+==================  ==========  ==============================================
+
+Clock figures after the tree:
+
+======  ===================  ==========  ==========  =============
+Corner  Arrival at gates     Spread      Insertion   Skew
+======  ===================  ==========  ==========  =============
+ss      3.12 to 3.31 ns      0.19 ns     8.03 ns     3.47 ns
+tt      1.78 to 1.90 ns      0.12 ns     4.54 ns     1.93 ns
+ff      1.22 to 1.30 ns      0.08 ns     3.11 ns     1.32 ns
+======  ===================  ==========  ==========  =============
+
+The trunk meets the 0.2 ns spread at every corner. Insertion (limit 4.5 ns)
+and skew (limit 0.6 ns) fail. The latest sinks are the join's registers on
+the centre free branch, and the earliest the lock-up latches and enable
+flip-flops beside the gates.
+
+A first version of the leaf-target step put root buffers on the early trees
+and ran again. The latest tree moved from 8.4 to 12.8 and 17.8 ns in three
+rounds, because each added buffer drove its whole tree from one point at the
+trunk. That step is switched off (``LEAF_TARGET_ROUNDS`` 0) until it is built
+from the tree's own latencies.
+
+Timing of the routed design with extracted parasitics:
+
+=====  ======  ============  ============
+Mode   Corner  Setup WNS     Hold WNS
+=====  ======  ============  ============
+func   ss      -1.744 ns     -0.499 ns
+func   tt      +1.756 ns     -0.058 ns
+func   ff      +2.457 ns     -0.133 ns
+shift  ss      +16.094 ns    -0.636 ns
+=====  ======  ============  ============
+
+The setup miss at ss grew from -0.004 ns after the tree to -1.74 ns after
+routing, and hold fails, so no ECO was run yet. The sign-off run on this
+layout is recorded in run 5.
