@@ -12,10 +12,7 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
                                                                              23 of 30
 3    f31419a   placement    -1.94      -466                 7,324            54.7% utilization
 3    (RTL)     placement    -4.26                                            timer copies, rejected
-3    6c727cb+  placement    -2.76      -254      +0.19      11,815           190 um band, fences
-4    6c727cb+  clock tree   -0.004               +0.10 ff   0                insertion 8.03, skew 3.47
-4    6c727cb+  route        -1.744     -825      -0.499               0      10,076 diodes
+3    6da1c43   placement    -2.76      -254      +0.19      11,815           190 um band, fences
+4    6da1c43   clock tree   +0.050               +0.10 ff   0                insertion 8.03, skew 3.47
+4    6da1c43   route        -1.344     -343      -0.214     12,034    0      9,934 diodes
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
-
-``6c727cb+`` is the flow that landed after that commit, run before it was
-committed; the commit that holds it is named in the README.

@@ -1,20 +1,23 @@
 Run 4: clock trunk, tree, routing and final views
 =================================================
 
-The flow of the working tree after commit 6c727cb (190 um band, fences,
-sixteen chains, the planned trunk) was run from synthesis to the GDS in a
-clean build folder with 8 threads.
+The flow of commit 6da1c43 (190 um band, fences, sixteen chains, the planned
+trunk) was run from synthesis to the GDS in a clean build folder with 8
+threads. A first pass on the flow before that commit differed only in the
+scan_out port buffers and the trunk net names (setup -1.744 ns and hold
+-0.499 ns at ss after routing).
 
 ==================  ==========  ==============================================
 Stage               Time        Result
 ==================  ==========  ==============================================
-placement           114 s       overflow 11,815; WNS -2.76 ns, TNS -254 ns
-scan                5 s         16 chains (15 of 936 or 937, one of 152 on
+placement           129 s       overflow 11,815; WNS -2.76 ns, TNS -254 ns
+scan                7 s         16 chains (15 of 936 or 937, one of 152 on
                                 clk_ring), 29 lock-up latches
-clock tree          335 s       overflow 0; func setup -0.004 ns at ss, hold
-                                +0.100 ns at ff; shift hold +0.009 ns at ff
-route               431 s       0 router DRC violations, 0 antenna
-                                violations by the router, 10,076 diodes
+clock tree          335 s       overflow 0; func setup +0.050 ns at ss, hold
+                                +0.100 ns at ff; shift hold +0.030 ns at ff
+route               about 430 s 0 router DRC violations, 0 antenna
+                                violations by the router, 9,934 diodes;
+                                overflow 12,034 in the first global route
 final views, GDS    about 90 s  DEF, netlist, LEF, SDC by mode, SPEF and
                                 Liberty by corner, GDS
 ==================  ==========  ==============================================
@@ -45,12 +48,15 @@ Timing of the routed design with extracted parasitics:
 =====  ======  ============  ============
 Mode   Corner  Setup WNS     Hold WNS
 =====  ======  ============  ============
-func   ss      -1.744 ns     -0.499 ns
-func   tt      +1.756 ns     -0.058 ns
-func   ff      +2.457 ns     -0.133 ns
-shift  ss      +16.094 ns    -0.636 ns
+func   ss      -1.344 ns     -0.214 ns
+func   tt      +1.888 ns     -0.326 ns
+func   ff      +2.563 ns     -0.108 ns
+shift  ss      +16.403 ns    -0.389 ns
 =====  ======  ============  ============
 
-The setup miss at ss grew from -0.004 ns after the tree to -1.74 ns after
-routing, and hold fails, so no ECO was run yet. The sign-off run on this
+The setup slack at ss fell from +0.050 ns after the tree to -1.344 ns after
+routing (TNS -343 ns), and hold fails at every corner, so no ECO was run
+yet. The routing stage's global route still reports 12,034 tracks of
+overflow at its adjustments, which the detailed router absorbed without a
+violation, at the cost of detours on the long paths. The sign-off run on this
 layout is recorded in run 5.
