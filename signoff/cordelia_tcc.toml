@@ -73,6 +73,11 @@ modes = ["shift"]
 output_ns = [0.0, 8.0]
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one gated clock tree to another, added by the scan stage"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
