@@ -80,11 +80,11 @@ set_false_path -hold -from $reset_inputs
 # SCAN PORTS
 # In this mode scan_in reaches only the scan data pins of the first flip-flop
 # of each chain, and scan_out is not sampled, but each chain's last flip-flop
-# still drives it. Both get a clk_core budget of 0 ns outside the block, so
-# they stay timed without an exception.
+# still drives it. Both keep a clk_core budget of 1 ns outside the block, our
+# own choice, so they stay timed without an exception.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -max 0.0 $scan_inputs
+set_input_delay {*}$core_outside -max 1.0 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -max 0.0 $scan_outputs
+set_output_delay {*}$core_outside -max 1.0 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs

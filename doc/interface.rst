@@ -41,7 +41,9 @@ scan_out           out  16     clk_scan      scan chain outputs
 
 In functional operation test_mode and scan_en are held at 0. The scan ports
 are connected to the chains during layout. In the RTL scan_out is driven low
-and scan_in is unused.
+and scan_in is unused. In functional operation scan_out carries no function:
+after layout each bit shows the last flip-flop of its chain, and a receiver
+ignores it.
 
 Link words
 ----------

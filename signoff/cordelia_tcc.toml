@@ -50,17 +50,17 @@ modes = ["shift"]
 output_ns = [0.0, 8.0]
 
 # SCAN PORT BUDGETS
-# Our own choice: in func the chains' ends get no time outside the block, and
-# in shift a fifth of the clk_scan period, as the functional ports do.
+# Our own choice: in func the chains' ends get 1 ns outside the block, and in
+# shift a fifth of the clk_scan period, as the functional ports do.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_in*"]

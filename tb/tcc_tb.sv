@@ -101,10 +101,6 @@ module tcc_tb;
     model.core_step(sampled_rst_core, sampled_valid, sampled_words, frame_strobe, frame_data, rst_core_n);
     monitor_frames();
     drive_links();
-    if (scan_out !== 16'h0) begin
-      $display("MISMATCH core_edge=%0d: scan_out %04h in functional mode", core_edges, scan_out);
-      model.errors++;
-    end
   end
 
   always @(posedge clk_ring) begin
