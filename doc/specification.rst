@@ -195,8 +195,10 @@ skew (limit 0.6 ns)                                 3.47 ns
 spread at the gates (limit 0.2)                     0.19 ns
 =================================  ===============  ====================
 
-The trunk meets its own aim, one arrival at all seven gates, at every corner
-(0.19, 0.12 and 0.08 ns at ss, tt and ff). It is 0.4 ns slower than planned
+The trunk comes close to its own aim, one arrival at all seven gates: the
+flow reports 0.19, 0.12 and 0.08 ns of spread at ss, tt and ff, and our own
+clock report, which applies the 5% derates, 0.205 ns at ss, just over the
+limit, and 0.120 and 0.085 ns at tt and ff. It is 0.4 ns slower than planned
 because each trunk run is about 1.9 mm of wire. The trees below the gates are
 the part to redesign. The bank-write and join trees span a whole wing or the
 centre column from one root, and no step yet brings the regions to one leaf

@@ -32,7 +32,10 @@ tt      1.78 to 1.90 ns      0.12 ns     4.54 ns     1.93 ns
 ff      1.22 to 1.30 ns      0.08 ns     3.11 ns     1.32 ns
 ======  ===================  ==========  ==========  =============
 
-The trunk meets the 0.2 ns spread at every corner. Insertion (limit 4.5 ns)
+These are the flow's own figures. Our clock report on the same DEF, with
+the 5% derates, gives a spread of 0.205 ns at ss (limit 0.2), 0.120 at tt and
+0.085 at ff, insertion of 8.88, 5.04 and 3.44 ns and skew of 3.92, 2.20 and
+1.49 ns. Insertion (limit 4.5 ns)
 and skew (limit 0.6 ns) fail. The latest sinks are the join's registers on
 the centre free branch, and the earliest the lock-up latches and enable
 flip-flops beside the gates.
