@@ -14,9 +14,11 @@ bench,         pass      bench 15 of 15, coverage 3 of 3
 coverage
 mutants        open      24 of 30 caught over all modules (bar 26)
 placement,     pass      placement 4 of 4, grid 7 of 7, macros 7 of 7,
-grid, macros,            parasitics 3 of 3, corners 12 of 12, rtl 6 of 6
-parasitics,
-corners, rtl
+grid, macros,            parasitics 3 of 3, corners 12 of 12, rtl 6 of 6,
+parasitics,              routing 6 of 6, lvs 10 of 10, constrained 19 of 19
+corners, rtl,
+routing, lvs,
+constrained
 structure      fail      29 lock-up latches not listed under ``[[allow]]``
 gatesim        fail      every run on the final netlist: "scan_out 0406 in
                          functional mode"
@@ -54,5 +56,7 @@ Not fixed yet: antennas on long met3 and met4 nets (the router's own count is
 0, so repair has to follow sign-off's list), the ring clock mux placed at the
 centre with test_mode and clk_ring driven across half the die, shift-mode
 hold into the register file, the threshold read path, and the ring chain's
-end. The checks drc, lvs, clocks, routing, sdc and the rest had not finished
-when this record was written.
+end. clocks failed on port skew (2.07 ns at ss against 0.5) and clock pin slew
+at tt (176 ps against 150), and sdc on the scan ports' 0 ns budgets in func,
+since changed to 1 ns. The drc check had not finished when this record was
+written.
