@@ -39,3 +39,31 @@ Survivors over all modules:
 
 Each gets a better test. The mutant check stays in signoff/pending until it
 passes.
+
+Better tests
+------------
+
+The bench was extended without new runs: a slot sweep in ``full`` that puts
+a survivor of every cell into every record slot with every code bit at both
+values (3,480 pairs at ``S = 48``, with an empty buffer so no cap applies),
+threshold writes and read-backs of every pair with other accesses between in
+``ring``, also with all groups gated, and a third pass of core resets in
+``resets`` around bad-address accesses. On the RTL of commit a5ffc3c the
+second draw gave 25 of 30 over all modules (bar 26) and 20 of 20 in control
+logic. The ten runs take about 8 s together in Verilator.
+
+The five survivors left change no port under the interface's rules, by our
+reasoning; none was proven by the tool:
+
+- tcc_buffer, the cap at ``W`` with one bit inverted gives 11 for 9 only when
+  a packet is longer than ``W``, and the read count is six either way;
+- tcc_packer, ``valid_6`` without reset loads the reset-forced
+  ``cross_valid`` at the first edge inside any legal reset;
+- tcc_config, the threshold step compare leaves the group's wake on and
+  repeats a done pulse about 70 core cycles before any next access can come;
+- the top's ``en_fe_q[1]`` stuck at 1 and tcc_link_capture's ``busy`` only add
+  clock edges to a fully masked group, whose inputs are then ignored; the one
+  difference falls in the two crossings after an unmask, where the interface
+  allows the old or the new mask.
+
+The mutant check stays in signoff/pending.

@@ -177,10 +177,93 @@ module tcc_tb;
 
   int full_every = 0;                   // every n-th crossing full, the others empty
 
+  // SLOT SWEEP
+  // Dense crossings aimed at the least covered pair of cell and record slot. A
+  // survivor's code is chosen so that every code bit is seen at both values in
+  // every pair. The thresholds must be 0, and the buffer stays below OCC_T1.
+  bit           sweep_on = 0;
+  int           sweep_dense = 0;
+  int           sweep_occ_limit = 400;
+  logic [13:0]  sweep_seen[96][48];     // code bits seen high [6:0] and low [13:7]
+  logic [671:0] sweep_pattern[int];
+
+  function automatic int sweep_need(int a, int s);
+    return 14 - $countones(sweep_seen[a][s]);
+  endfunction
+
+  function automatic int sweep_open();
+    int open = 0;
+    for (int a = 0; a < 96; a++)
+      for (int s = 0; s <= a && s < model.S; s++) if (sweep_need(a, s) > 0) open++;
+    return open;
+  endfunction
+
+  function automatic logic [6:0] sweep_code(int a, int s);
+    logic [6:0] high = sweep_seen[a][s][6:0];
+    logic [6:0] low = sweep_seen[a][s][13:7];
+    logic [6:0] code = $urandom;
+    code = (code & high & low) | (~high & low) | (code & ~high & ~low);
+    if (code == 0) begin
+      code = 7'd1 << rand_range(0, 6);
+      for (int b = 6; b >= 0; b--) if (!high[b]) code = 7'd1 << b;
+    end
+    sweep_seen[a][s] |= {~code, code};
+    return code;
+  endfunction
+
+  function automatic logic [671:0] sweep_plan();
+    logic [671:0] codes = '0;
+    int best_a = -1, best_s = 0, best_need = 0;
+    int start = rand_range(0, 95);
+    int rank = 0;
+    int after_percent;
+    int after[4] = '{35, 60, 85, 100};
+    for (int i = 0; i < 96; i++) begin
+      int a = (start + i) % 96;
+      for (int s = 0; s <= a && s < model.S; s++) begin
+        if (sweep_need(a, s) > best_need) begin best_need = sweep_need(a, s); best_a = a; best_s = s; end
+      end
+    end
+    if (best_a < 0) return codes;
+    after_percent = after[rand_range(0, 3)];
+    for (int x = 0; x < 96; x++) begin
+      bit live;
+      if (x < best_a) begin
+        int wanted = best_s - rank;
+        live = wanted > 0 && (wanted == best_a - x || rand_range(1, best_a - x) <= wanted);
+      end else if (x == best_a) begin
+        live = 1;
+      end else begin
+        live = rand_range(0, 99) < ((rank < model.S) ? after_percent : 20);
+      end
+      if (live) begin
+        codes[7 * x +: 7] = (rank < model.S) ? sweep_code(x, rank) : 7'(rand_range(1, 127));
+        rank++;
+      end
+    end
+    sweep_dense++;
+    return codes;
+  endfunction
+
+  function automatic logic [671:0] sweep_crossing(int n);
+    if (!sweep_pattern.exists(n)) begin
+      sweep_pattern[n] = '0;
+      if (n % 2 == 0 && model.occupancy() < sweep_occ_limit) sweep_pattern[n] = sweep_plan();
+      if (sweep_pattern.exists(n - 16)) sweep_pattern.delete(n - 16);
+    end
+    return sweep_pattern[n];
+  endfunction
+
   function automatic logic [31:0] make_word(int k, int n, int tag);
     logic [31:0] w;
     int prof = link_profile[k];
     if (full_every > 0) prof = (n % full_every != 0) ? P_ZERO : ((n / full_every) % 8 == 0) ? P_MAX : P_FULL;
+    if (sweep_on) begin
+      logic [671:0] codes = sweep_crossing(n);
+      w[31:28] = tag[3:0];
+      w[27:0] = codes[28 * k +: 28];
+      return w;
+    end
     w[31:28] = tag[3:0];
     for (int c = 0; c < 4; c++) w[7 * c +: 7] = make_code(prof, n);
     return w;
@@ -648,17 +731,20 @@ module tcc_tb;
     start_schedule(12);
     wait_lock(200);
     for (int which = 0; which < 3; which++) begin
-      for (int pass = 0; pass < ((which == 0) ? 2 : 1); pass++) begin
+      for (int pass = 0; pass < ((which == 0) ? 3 : 1); pass++) begin
         for (int off = 0; off < 14; off++) begin
           int v = rand_range(1, 4095);
           int w = rand_range(1, 4095);
+          // the third pass meets the core reset with bad addresses
+          bit write = (pass == 0) || (pass == 2 && off % 2 == 1);
+          int addr = (pass < 2) ? 8'h07 : write ? 8'h00 : rand_range(8'h0E, 8'h3F);
           crossings(rand_range(0, 4));
           ring_read(8'h07, value);
           @(negedge clk_ring);
           fork
             begin
               burst.delete();
-              queue_access(0, pass == 0, 8'h07, v);
+              queue_access(0, write, addr, v);
               ring_burst(0);
             end
             pulse_resets(which, ring_edges + 2 + off);
@@ -691,6 +777,20 @@ module tcc_tb;
     spread_offsets(2, d);
     start_schedule(12);
     wait_lock(200);
+
+    // every cell into every record slot, with an empty buffer
+    for (int a = 0; a < 96; a++) for (int s = 0; s < 48; s++) sweep_seen[a][s] = (s <= a && s < model.S) ? 14'd0 : 14'h3FFF;
+    crossings(4);
+    sweep_on = 1;
+    begin
+      int first = crossing_now();
+      for (int i = 0; i < 100 && sweep_open() > 0; i++) crossings(30);
+      sweep_on = 0;
+      $display("full: slot sweep of %0d dense crossings in %0d, %0d pairs of cell and slot left open", sweep_dense,
+               crossing_now() - first, sweep_open());
+    end
+    crossings(20);
+
     full_every = 5;
     crossings(200);
     full_every = 0;
@@ -886,6 +986,34 @@ module tcc_tb;
         burst.push_back(p);
       end
       ring_burst(round % 2);
+    end
+
+    // threshold writes to every group with its clock stopped, then reads of
+    // every pair right after a write elsewhere, with the clocks running
+    burst.delete();
+    queue_access(0, 1, 8'h05, 16'hFFFF);
+    queue_access(0, 1, 8'h06, 16'h00FF);
+    ring_burst(0);
+    for (int g = 0; g < 4; g++) begin
+      int pair = 8'h40 + 12 * g + rand_range(0, 11);
+      burst.delete();
+      queue_access(0, 1, pair, $urandom & 16'hFFFF);
+      queue_access(0, 0, 8'h00, 0);
+      queue_access(0, 0, pair, 0);
+      ring_burst(rand_range(0, 1));
+    end
+    burst.delete();
+    queue_access(0, 1, 8'h05, 16'h0000);
+    queue_access(0, 1, 8'h06, 16'h0000);
+    ring_burst(0);
+    for (int k = 0; k < 48; k++) begin
+      int other = 8'h40 + (k + rand_range(1, 47)) % 48;
+      burst.delete();
+      queue_access(0, 1, other, $urandom & 16'hFFFF);
+      queue_access(0, 0, 8'h40 + k, 0);
+      queue_access(0, 0, 8'h0D, 0);
+      queue_access(0, 0, 8'h40 + k, 0);
+      ring_burst(rand_range(0, 1));
     end
 
     // partial packets restart the byte count; one cut after byte 4 still writes
