@@ -317,7 +317,8 @@ Where requests meet
   write of 1 to clear it stays set.
 * A threshold write to a group whose clock is off turns the group's clock on
   first. The write is performed and reads back, and the group's clock goes
-  off again.
+  off again. A threshold read turns every stopped group's clock on for one
+  cycle in the same way, so a pair reads back whatever the masks are.
 * A threshold write takes effect at the next release that follows it in
   clk_core; a release within two crossings of the write may use the old value.
 * ``OCC_T1``, ``OCC_LIM1``, ``OCC_T2`` and ``OCC_LIM2`` written while crossings

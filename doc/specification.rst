@@ -61,10 +61,10 @@ Units
   tag and phase, the release strobe at ``R(n) + D + 2`` and the frame slot
   strobes.
 - ``tcc_group`` (4 instances): six link captures, the group's 24 threshold
-  registers, the comparisons, the in-group survivor ranks and the partial
-  module sum. All 24 cells are compared at release, because the group's
-  survivor total must reach the centre by edge 3 for the offsets to be ready
-  at edge 5. The results then go straight to the centre in three slots of
+  registers with a read register for one pair, the comparisons, the in-group
+  survivor ranks and the partial module sum. All 24 cells are compared at
+  release, because the group's survivor total must reach the centre by edge 3
+  for the offsets to be ready at edge 5. The results then go straight to the centre in three slots of
   eight cells (edges 2, 3 and 4), with the group total in slot 1 and the
   partial sum in slot 2.
 - ``tcc_join``: adds the group offsets to the local prefix counts, the partial
@@ -91,6 +91,44 @@ Units
 - Wrappers: ``tcc_clock_gate`` (sky130_fd_sc_hd__sdlclkp_4),
   ``tcc_clock_mux``, ``tcc_sync``, ``tcc_reset_sync`` and ``tcc_sram``
   (sky130_sram_1kbyte_1rw1r_32x256_8).
+
+Register access
+~~~~~~~~~~~~~~~
+
+A ring access enters clk_core through the bridge, whose request toggle passes
+a three-flop synchronizer. ``tcc_config`` answers every register but the
+thresholds in the cycle after the request. The threshold registers stand in
+the four groups, about 2 mm from the centre for the outer ones, so a threshold
+read is pipelined and only register-to-register hops cross the die. Counted
+from edge ``A``, the clk_core edge that takes the request:
+
+=====  =================================================================
+Edge   Threshold read
+=====  =================================================================
+A      pair index registered, wake requested for all four groups
+A + 1  fe enables set, so every group clock passes the next edge
+A + 2  each group's read register loads the addressed pair, or 0 when the
+       pair is in another group
+A + 3  the OR of the four read registers into the read data register,
+       access done
+A + 4  acknowledge toggle
+=====  =================================================================
+
+All four groups are woken, because a group whose clock is off would otherwise
+keep the pair of an earlier access in its read register and spoil the OR. A
+read register loads at every edge of its group clock, so its value depends on
+the addressed pair alone. A threshold write wakes only its own group and is
+done at ``A + 2``.
+
+The reply deadline keeps a wide margin. The request toggle leaves the ring
+half at the first clk_ring edge after byte 4, and edge ``A`` follows it by at
+most four clk_core periods. The acknowledge toggle of a threshold read
+therefore comes at most ``8 x 8.32 = 67`` ns after that clk_ring edge and is
+sampled at the next one, 33 ns later. After the ring half's three-flop
+synchronizer the reply is ready at the fifth clk_ring edge after byte 4, which
+keeps the round trip of at most five clk_ring cycles given in the interface
+document. The merge at the sixth edge would still take the reply if the
+toggle came up to ``200 - 67 = 133`` ns later.
 
 Sizes
 ~~~~~
@@ -161,8 +199,9 @@ Regional gates
 ============  ================================================  =========================================
 Region        Contents                                          Enable
 ============  ================================================  =========================================
-fe0 to fe3    link capture, thresholds, comparators and         any of the group's links unmasked, or a
-              partial sums of links ``6g`` to ``6g + 5``        threshold write to the group pending
+fe0 to fe3    link capture, thresholds, comparators and         any of the group's links unmasked, a
+              partial sums of links ``6g`` to ``6g + 5``        threshold write to the group pending, or
+                                                                a threshold read pending
 cmp           the two crossbar register stages only             OR of the crossing's survivor bits,
                                                                 registered at edge 5, open for edges 6, 7
 bwr           bank write staging and the SRAMs' clk0 pins,      a packet is being written
@@ -208,7 +247,11 @@ The enable of a gate is launched at the leaf clock, about 4.0 ns, and checked
 at the gate's clock pin, about 2.3 ns, one period later. It keeps about
 ``8.32 - 1.7 - 0.25`` less its own delay, near 5 ns.
 
-clk_ring has a small tree of its own at the west end behind its own root mux.
+clk_ring has a small tree of its own at the west end behind its own root mux,
+``u_clk_mux_ring``. In test mode that mux takes the output of
+``u_clk_mux_core`` rather than the clk_scan port, so in shift the ring
+flip-flops are clocked from the core trunk and the layout balances them with
+the core leaves. In functional mode it passes clk_ring.
 The only crossings between the domains are the ring bridge (toggle request
 and acknowledge through three-flop synchronizers, held address and data),
 the reset synchronizers and each reset synchronized into the other domain for
@@ -258,7 +301,8 @@ after the first placement, one of them for the clk_ring flip-flops, with
 lock-up latches where a chain leaves one gated tree for another. No chain
 ends on the first stage of a synchronizer.
 
-test_mode selects clk_scan at both root muxes and bypasses the reset
+test_mode selects clk_scan at the core root mux and the core root's output at
+the ring root mux, so both trees run on clk_scan. It also bypasses the reset
 synchronizers. It is static during a test and changes only with all clocks
 stopped. scan_en selects the scan path and opens every clock gate, and selects
 no clock, so a change of scan_en between shift and capture never switches a

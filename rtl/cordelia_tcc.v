@@ -43,9 +43,10 @@ module cordelia_tcc #(
     .clk_out     (clk_core_root)
   );
 
+  // Test input from the core root, so the ring flip-flops shift on the core trunk beside its leaves.
   tcc_clock_mux u_clk_mux_ring (
     .clk_func    (clk_ring),
-    .clk_test    (clk_scan),
+    .clk_test    (clk_core_root),
     .select_test (test_mode),
     .clk_out     (clk_ring_root)
   );

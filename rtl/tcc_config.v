@@ -50,11 +50,16 @@ module tcc_config #(
   localparam [15:0] ID_VALUE = 16'h7C00 + S;
 
   // A threshold write holds wake in steps 1 to 4 after the request cycle
-  // and raises the write strobe and access_done in step 3.
-  localparam [2:0] STEP_IDLE      = 3'd0;
-  localparam [2:0] STEP_READ      = 3'd5;
-  localparam [2:0] STEP_WRITE     = 3'd2;
-  localparam [2:0] STEP_LAST_WAKE = 3'd4;
+  // and raises the write strobe and access_done in step 3. A threshold read
+  // wakes every group in step 5, because every group's read register must
+  // load (the others with 0). They load at the end of step 6, and their OR
+  // is taken at the end of step 7, when access_done rises.
+  localparam [2:0] STEP_IDLE       = 3'd0;
+  localparam [2:0] STEP_WRITE      = 3'd2;
+  localparam [2:0] STEP_LAST_WAKE  = 3'd4;
+  localparam [2:0] STEP_READ_WAKE  = 3'd5;
+  localparam [2:0] STEP_READ_LOAD  = 3'd6;
+  localparam [2:0] STEP_READ       = 3'd7;
 
   // REGISTERS
   reg [4:0]  ref_link_q;
@@ -123,6 +128,7 @@ module tcc_config #(
     endcase
   end
 
+  // Each group's read register holds 0 unless the pair is its own.
   wire [13:0] thresh_pair = thresh_read_data[13:0] | thresh_read_data[27:14] | thresh_read_data[41:28] | thresh_read_data[55:42];
 
   // SETTINGS
@@ -195,11 +201,15 @@ module tcc_config #(
       if (thresh_start) begin
         bad_addr_q <= 1'b0;
         thresh_index_q <= thresh_offset[5:0];
-        thresh_step <= access_write ? 3'd1 : STEP_READ;
+        thresh_step <= access_write ? 3'd1 : STEP_READ_WAKE;
         if (access_write)
           thresh_data_q <= {access_write_data[14:8], access_write_data[6:0]};
-        if (access_write)
-          thresh_wake_q <= thresh_group;
+        thresh_wake_q <= access_write ? thresh_group : 4'b1111;
+      end else if (thresh_step == STEP_READ_WAKE) begin
+        thresh_step <= STEP_READ_LOAD;
+        thresh_wake_q <= 4'd0;
+      end else if (thresh_step == STEP_READ_LOAD) begin
+        thresh_step <= STEP_READ;
       end else if (thresh_step == STEP_READ) begin
         thresh_step <= STEP_IDLE;
         done_q <= 1'b1;

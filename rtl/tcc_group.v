@@ -23,7 +23,7 @@ module tcc_group #(
   input  wire         thresh_write,
   input  wire [5:0]   thresh_index,
   input  wire [13:0]  thresh_write_data,
-  output reg  [13:0]  thresh_read_data,
+  output reg  [13:0]  thresh_read_data,   // registered, the addressed pair or 0
 
   // SLOT RESULTS
   output reg  [7:0]   slot_survive,
@@ -155,13 +155,26 @@ module tcc_group #(
     end
   endgenerate
 
+  // THRESHOLD READ REGISTER
+  // Loads at every edge of the group clock. A read wakes all four groups, so
+  // each register holds the addressed pair or 0 when the register file takes
+  // the OR of the four one cycle later.
+  reg [13:0] selected_pair;
+
   always @* begin : read_mux
     integer i;
-    thresh_read_data = 14'd0;
+    selected_pair = 14'd0;
     for (i = 0; i < 12; i = i + 1) begin
       if (index_in_group & (pair_index == i[5:0]))
-        thresh_read_data = threshold[14*i +: 14];
+        selected_pair = threshold[14*i +: 14];
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      thresh_read_data <= 14'd0;
+    else
+      thresh_read_data <= selected_pair;
   end
 
   // SURVIVORS
