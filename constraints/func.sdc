@@ -17,6 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is 0 outside test, so the scan path is off and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
+# The ring root mux takes the core root clock at its test input. Case analysis does not stop a
+# clock through a mux data input, so clk_core would also reach the ring flip-flops; the arc is cut.
+set_disable_timing -from A1 -to X [get_cells u_clk_mux_ring.u_cell]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

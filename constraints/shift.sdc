@@ -1,6 +1,7 @@
 # CLOCKS
-# clk_scan reaches the clk_core tree and the clk_ring tree through the two root muxes, which
-# test_mode holds on their test input, so the two trees form one domain here.
+# clk_scan reaches the clk_core tree through the core root mux, and the clk_ring tree through
+# the ring root mux, whose test input is the core root clock. test_mode holds both muxes on their
+# test input, so the two trees form one domain here.
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
@@ -10,7 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# test_mode is static during a test: 1 selects clk_scan at both root muxes and passes the reset
+# test_mode is static during a test: 1 selects the test input of both root muxes and passes the reset
 # ports straight through the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en at 1, which selects the scan path of every flip-flop and opens every clock

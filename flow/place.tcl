@@ -43,6 +43,26 @@ foreach enable [array names gates_of_enable] {
   puts "enable [$enable getName] at [ord::dbu_to_microns [lindex [$enable getLocation] 0]] um, driving [llength $rights] of the gates"
 }
 
+# RING CLOCK MUX
+# The ring clock mux stands beside the clk_ring pin at the west end, where the
+# ring logic and its pins are.
+set ring_pin_box [[lindex [[$block findBTerm clk_ring] getBPins] 0] getBBox]
+set ring_mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_clk_mux_ring.*] 0]
+fix_on_row [$block findInst $ring_mux] [expr {$core_x0 + 1.0}] [ord::dbu_to_microns [$ring_pin_box yMin]]
+
+# PORT BUFFERS
+# Every switching port meets a buffer. buffer_ports leaves out the clock
+# inputs and the ports under case analysis, so these get theirs by name,
+# fixed beside the pin.
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+foreach {port master} $NAMED_PORT_BUFFERS {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set buffer [insert_buffer -net $port -buffer_cell $master -buffer_name port_buffer_$port -net_name ${port}_buffered]
+  fix_on_row [$block findInst [get_full_name $buffer]] [expr {max($core_x0, min($core_x1 - 10, $x))}] [expr {max($core_y0, min($core_y1 - 3, $y))}]
+}
+
 # GROUP FENCES
 # Each front-end group is held to its quarter of the band, under the pins of
 # its links. Left free, the groups crowded into the corners of the centre
@@ -82,7 +102,7 @@ foreach mode $TIMING_MODES {
 }
 set_mode [lindex $TIMING_MODES 0]
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 report_fanout_trees
 
 # TIMING REPAIR

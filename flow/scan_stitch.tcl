@@ -135,15 +135,21 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [serpentine $members([list ring ring])]
 
 # A chain may not end on a synchronizer, whose first stage would then drive
-# scan_out. The last flip-flop that is not one is moved to the end.
+# scan_out, nor on a bridge register, whose output crosses to the other clock
+# and would then also reach a port. The last flip-flop that is neither is
+# moved to the end.
+proc may_end_chain {inst} {
+  return [expr {![is_synchronizer $inst] && ![string match {u_bridge.*} [$inst getName]]}]
+}
+
 set ordered_chains {}
 foreach flops $chains {
   set index [expr {[llength $flops] - 1}]
-  while {$index >= 0 && [is_synchronizer [lindex $flops $index]]} {
+  while {$index >= 0 && ![may_end_chain [lindex $flops $index]]} {
     incr index -1
   }
   if {$index < 0} {
-    error "a scan chain holds only synchronizer flip-flops"
+    error "no flip-flop of a scan chain may end it"
   }
   set tail [lindex $flops $index]
   lappend ordered_chains [concat [lreplace $flops $index $index] [list $tail]]
@@ -211,10 +217,18 @@ foreach flops $ordered_chains {
     $input disconnect
     $input connect $data_net
   } else {
+    # A tied scan_out got no port buffer, so it gets one here.
     if {$out_net ne "NULL"} {
       $scan_out disconnect
     }
-    $scan_out connect $data_net
+    set buffer [odb::dbInst_create $block [$db findMaster $PORT_BUFFER] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $data_net
+    set port_net [odb::dbNet_create $block scan_out_buffered_$chain]
+    [$buffer findITerm X] connect $port_net
+    $scan_out connect $port_net
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {max([$box yMin], [ord::microns_to_dbu [lindex $CORE_AREA 1]])}]
+    $buffer setPlacementStatus PLACED
   }
   lappend lengths [llength $flops]
   incr chain

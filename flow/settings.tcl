@@ -88,6 +88,14 @@ set SCAN_STRIP_HEIGHT 25
 
 # PLACEMENT
 set PLACE_DENSITY 0.55
+set PORT_BUFFER sky130_fd_sc_hd__buf_4
+set NAMED_PORT_BUFFERS {
+  clk_core  sky130_fd_sc_hd__clkbuf_8
+  clk_scan  sky130_fd_sc_hd__clkbuf_8
+  clk_ring  sky130_fd_sc_hd__clkbuf_8
+  test_mode sky130_fd_sc_hd__buf_4
+  scan_en   sky130_fd_sc_hd__buf_4
+}
 set MAX_FANOUT 24
 set PLACE_SETUP_MARGIN 0.1
 set GPL_ROUTABILITY_DRIVEN 1
@@ -104,28 +112,46 @@ set GATE_TAPS {
 set DENSITY_BIN 50
 
 # CLOCK TREE
-# A trunk buffer at the slow corner takes about 0.35 ns whatever its wire, so
-# the trunk has few and long stages: two from the root mux to the centre, two
-# from the centre to each branch point and one from there to each front-end
-# tap, 360 to 620 um apart. The pad chains start from estimates and are tuned.
+# A trunk buffer at the slow corner takes about 0.35 ns plus its wire, so the
+# trunk has one stage a run, each buffer at the start of the wire that it
+# drives: the root mux to the centre, the centre to each branch point and
+# each branch point to its two front-end taps. The pad chains start from
+# estimates and are tuned.
 set CLOCK_CORNERS {ss tt ff}
 set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
-set TRUNK_NORTH_STAGES 2
-set TRUNK_BRANCH_STAGES 2
+set TRUNK_NORTH_STAGES 1
+set TRUNK_BRANCH_STAGES 1
 set TRUNK_TAP_STAGES 1
 set PAD_CELL sky130_fd_sc_hd__clkbuf_4
 set PAD_CELL_DELAY 0.15
-set PAD_STAGES_CENTRE 5
-set PAD_STAGES_BRANCH 2
+set PAD_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set PAD_STAGES_CENTRE 6
+set PAD_STAGES_BRANCH 3
+set RING_PAD_STAGES 8
 set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
 set CTS_BUFFERS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_CLUSTER_SIZE 32
 set CTS_MAX_SKEW 0.3
-set ROOT_CELL sky130_fd_sc_hd__clkbuf_8
-set ROOT_CELL_DELAY 0.25
-# Root buffers on the early trees moved the latest tree later in every round
-# (8.4, 12.8 and 17.8 ns), so the leaf target is left to the tree builder.
-set LEAF_TARGET_ROUNDS 0
+set TREE_CELL sky130_fd_sc_hd__clkbuf_16
+set TREE_LEAF_FANOUT 32
+set TREE_LEAF_SPAN 150
+set TREE_MID_FANOUT 6
+set TREE_MID_SPAN 500
+set TREE_ROOT_FANOUT 3
+# Sign-off holds register clock pins to 150 ps at the typical corner; the
+# tree is built at the slow corner, where edges are about 1.6 times slower.
+set CTS_MAX_SINK_SLEW 0.22
+# Trees are brought to the latest by cells right below their roots, each
+# about 0.2 ns at the slow corner.
+set LEAF_PAD_CELL sky130_fd_sc_hd__clkbuf_8
+set LEAF_PAD_DELAY 0.2
+set LEAF_TARGET_ROUNDS 3
+# Leaf cells of a tree are then brought to the latest leaf of the block by
+# smaller cells, each about 0.12 ns at the slow corner.
+set LEAF_BALANCE_CELL sky130_fd_sc_hd__clkbuf_2
+set LEAF_BALANCE_DELAY 0.12
+set LEAF_BALANCE_ROUNDS 2
+set LEAF_BALANCE_SLACK 0.15
 set CTS_SETUP_MARGIN 0.05
 set CTS_HOLD_MARGIN 0.1
 
@@ -133,6 +159,10 @@ set CTS_HOLD_MARGIN 0.1
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
+# The eco aims a little past hold, because its estimates of the new wires come
+# before the final extraction.
+set ECO_SETUP_MARGIN 0.0
+set ECO_HOLD_MARGIN 0.03
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
 # TIMING

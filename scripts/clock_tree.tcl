@@ -11,8 +11,10 @@ proc clock_cell_role {inst pin} {
   if {[regexp {^s?dlclkp_[0-9]+$} $cell]} {
     return [expr {$pin eq "CLK" ? "gate" : "unexpected"}]
   }
+  # The functional clock enters a root mux at A0. At A1 the ring mux takes
+  # the core root clock for test mode only, which the functional walk leaves.
   if {[regexp {^mux2_[0-9]+$} $cell]} {
-    return [expr {$pin in {A0 A1} ? "pass" : "unexpected"}]
+    return [expr {$pin eq "A0" ? "pass" : ($pin eq "A1" ? "test" : "unexpected")}]
   }
   if {[regexp {^(clk)?buf_|^bufbuf_|^clkdlybuf4s[0-9]+_|^dlygate4sd[0-9]_|^dlymetal6s[0-9]s_} $cell]} {
     return [expr {$pin eq "A" ? "pass" : "unexpected"}]
@@ -90,6 +92,8 @@ proc clock_walk {port_name} {
         }
         unexpected {
           lappend unexpected "[$inst getName]/$pin ([[$inst getMaster] getName])"
+        }
+        test {
         }
         default {
           lappend sinks [list [$iterm getName] $role $above]
