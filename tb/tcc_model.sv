@@ -61,6 +61,7 @@ package tcc_model_pkg;
     bit may_fail;
     bit may_bad;
     bit reply_lost;
+    bit must_fail;
     bit core_reset_seen;
     int old_value;
     bit old_alt_valid;
@@ -104,6 +105,7 @@ package tcc_model_pkg;
     int replies_failed = 0;
     int replies_bad = 0;
     int replies_lost = 0;
+    int replies_strict = 0;
     int records_checked = 0;
     int trunc_seen = 0;
     int linkerr_seen = 0;
@@ -947,6 +949,15 @@ package tcc_model_pkg;
       interfered = a.core_reset_seen || !core_rst_level || core_fall > a.time4 - cycle
                    || core_rise > a.time4 - 4.5 * cycle || ring_rise > a.time4 - 4.5 * cycle;
       a.may_bad = a.bad;
+      // The access must report failed when rst_core_n is low at byte 4 or falls
+      // before the next clk_ring edge, because no acknowledgement can reach the
+      // ring half by then.
+      begin
+        real edge4 = a.time4 - 0.5 * cycle;
+        bit low_at_edge4 = core_fall < edge4 && (core_rise < core_fall || core_rise > edge4);
+        bit fell_next = core_fall > edge4 && core_fall < edge4 + cycle;
+        a.must_fail = low_at_edge4 || fell_next;
+      end
       if (core_low_all) begin
         a.may_done = 0; a.may_fail = 1; a.may_bad = 0;
       end else if (interfered) begin
@@ -979,6 +990,7 @@ package tcc_model_pkg;
       if (kind == 4 && a != null) begin a.obs_lo = dout; return; end
       if (kind == 5 && a != null) begin
         ring_check_late(a);
+        if (a.must_fail) begin a.may_done = 0; a.may_bad = 0; a.may_fail = 1; replies_strict++; end
         ring_resolve(a, dout);
         return;
       end
@@ -1032,7 +1044,12 @@ package tcc_model_pkg;
         8'h0A: occ_lim2 = a.old_value;
         8'h03: ref_link = a.old_value;
         8'h04: rdelay = a.old_value;
-        default: ambiguous($sformatf("failed write to %02h during traffic", a.addr));
+        default: if (a.addr >= 8'h40 && a.addr <= 8'h6F) begin
+          thresh[2 * (a.addr - 8'h40)] = a.old_value & 7'h7F;
+          thresh[2 * (a.addr - 8'h40) + 1] = (a.old_value >> 8) & 7'h7F;
+        end else begin
+          ambiguous($sformatf("failed write to %02h during traffic", a.addr));
+        end
       endcase
       if (a.old_alt_valid) begin alt_addr = a.addr; alt_value = a.old_alt; end
     endfunction

@@ -731,20 +731,21 @@ module tcc_tb;
     start_schedule(12);
     wait_lock(200);
     for (int which = 0; which < 3; which++) begin
-      for (int pass = 0; pass < ((which == 0) ? 3 : 1); pass++) begin
+      for (int pass = 0; pass < ((which == 0) ? 4 : 1); pass++) begin
         for (int off = 0; off < 14; off++) begin
           int v = rand_range(1, 4095);
           int w = rand_range(1, 4095);
-          // the third pass meets the core reset with bad addresses
-          bit write = (pass == 0) || (pass == 2 && off % 2 == 1);
-          int addr = (pass < 2) ? 8'h07 : write ? 8'h00 : rand_range(8'h0E, 8'h3F);
+          // the third pass meets the core reset with bad addresses, the fourth
+          // with threshold reads and writes of the reset value
+          bit write = (pass == 0) || (pass >= 2 && off % 2 == 1);
+          int addr = (pass < 2) ? 8'h07 : (pass == 3) ? 8'h40 + rand_range(0, 47) : write ? 8'h00 : rand_range(8'h0E, 8'h3F);
           crossings(rand_range(0, 4));
           ring_read(8'h07, value);
           @(negedge clk_ring);
           fork
             begin
               burst.delete();
-              queue_access(0, write, addr, v);
+              queue_access(0, write, addr, (pass == 3) ? 0 : v);
               ring_burst(0);
             end
             pulse_resets(which, ring_edges + 2 + off);
@@ -825,9 +826,15 @@ module tcc_tb;
     quiet(6, 11, 0);
     crossings(40);
 
-    // threshold write to the gated group, mid-traffic
-    ring_write(8'h4E, 16'h0505);
-    ring_read(8'h4E, value);
+    // threshold write to the gated group, mid-traffic, and reads of the gated
+    // group and of a running one
+    burst.delete();
+    queue_access(0, 1, 8'h4E, 16'h0505);
+    queue_access(0, 0, 8'h4E, 0);
+    queue_access(0, 0, 8'h40 + rand_range(0, 11), 0);
+    queue_access(0, 0, 8'h4C + rand_range(0, 11), 0);
+    queue_access(0, 0, 8'h4E, 0);
+    ring_burst(0);
     crossings(20);
 
     // three groups
@@ -972,6 +979,16 @@ module tcc_tb;
     end
     ring_burst(0);
 
+    // good and bad addresses in turn, so no status is left over from the access before
+    burst.delete();
+    for (int i = 0; i < 16; i++) begin
+      bit write = (i / 2) % 2;
+      int a = (i % 2 == 0) ? rand_range(8'h04, 8'h0A) : (write ? 8'h02 : rand_range(8'h70, 8'hFF));
+      if (i % 2 == 0 && !write) a = addrs[rand_range(0, addrs.size() - 1)];
+      queue_access(0, write, a, $urandom & 16'hFFFF);
+    end
+    ring_burst(0);
+
     // back to back, to this module and to others, with other command bits
     for (int round = 0; round < 4; round++) begin
       burst.delete();
@@ -1015,6 +1032,35 @@ module tcc_tb;
       queue_access(0, 0, 8'h40 + k, 0);
       ring_burst(rand_range(0, 1));
     end
+
+    // every pair of every group read with all groups gated, each read right
+    // after a write elsewhere and again after its own write
+    burst.delete();
+    queue_access(0, 1, 8'h05, 16'hFFFF);
+    queue_access(0, 1, 8'h06, 16'h00FF);
+    ring_burst(0);
+    for (int k = 0; k < 48; k++) begin
+      int pair = 8'h40 + (k * 7) % 48;
+      int other = 8'h40 + ((k * 7) % 48 + rand_range(1, 47)) % 48;
+      int neighbour = 8'h40 + 12 * (((k * 7) % 48) / 12) + ((k * 7) % 48 + rand_range(1, 11)) % 12;
+      burst.delete();
+      queue_access(0, 1, other, $urandom & 16'hFFFF);
+      queue_access(0, 0, pair, 0);
+      queue_access(0, 1, pair, $urandom & 16'hFFFF);
+      queue_access(0, 0, neighbour, 0);
+      queue_access(0, 0, pair, 0);
+      ring_burst(rand_range(0, 1));
+    end
+
+    // a write to one group leaves the others alone
+    burst.delete();
+    for (int k = 0; k < 48; k++) queue_access(0, 0, 8'h40 + k, 0);
+    ring_burst(0);
+    burst.delete();
+    queue_access(0, 1, 8'h05, 16'h0000);
+    queue_access(0, 1, 8'h06, 16'h0000);
+    for (int k = 0; k < 48; k++) queue_access(0, 0, 8'h40 + k, 0);
+    ring_burst(0);
 
     // partial packets restart the byte count; one cut after byte 4 still writes
     for (int len = 1; len <= 5; len++) begin
@@ -1080,9 +1126,9 @@ module tcc_tb;
     $display("%s: %0d frames compared, %0d headers, %0d records, %0d packets released, %0d truncated, %0d with link error",
              test_name, model.frames_compared, model.headers_checked, model.records_checked, model.packets_released,
              model.trunc_seen, model.linkerr_seen);
-    $display("%s: %0d ring replies checked (%0d done, %0d failed, %0d bad address, %0d lost in ring reset)",
+    $display("%s: %0d ring replies checked (%0d done, %0d failed, %0d bad address, %0d lost in ring reset, %0d bound to fail)",
              test_name, model.replies_checked, model.replies_done, model.replies_failed, model.replies_bad,
-             model.replies_lost);
+             model.replies_lost, model.replies_strict);
     $display("%s: %0d mismatches, %0d ambiguous stimuli", test_name, model.errors, model.ambiguities);
     if (model.errors == 0 && model.frames_compared > 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d mismatches", model.errors);
