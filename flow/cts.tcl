@@ -466,9 +466,11 @@ join_fences
 detailed_placement
 
 # LEAF TARGET
-# Every tree of clk_core is delayed by cells right below its root until the
-# middle of its sink arrivals meets that of the latest tree, at the slow
-# corner. The cells stand beside the root, so the tree's own wires stay.
+# Every tree of clk_core is delayed by cells right below its root until its
+# latest sink comes within one cell of the latest sink of the block, at the
+# slow corner. The cells stand beside the root, so the tree's own wires stay.
+# A tree whose sinks spread widely is not padded past that point, and its
+# early leaves are brought up in the next step.
 proc tree_sinks {net} {
   set sinks {}
   set level [list $net]
@@ -555,13 +557,13 @@ for {set round 0} {$round < $LEAF_TARGET_ROUNDS} {incr round} {
   set windows {}
   foreach root $core_roots {
     lassign [tree_window [output_net $root] $slow_scene] earliest latest
-    lappend windows [list [expr {($earliest + $latest) / 2.0}] $root $earliest $latest]
+    lappend windows [list $latest $root $earliest $latest]
   }
   set target [lindex [lsort -real -index 0 $windows] end 0]
   set added 0
   foreach window $windows {
-    lassign $window middle root earliest latest
-    set stages [expr {int(round(($target - $middle) / $LEAF_PAD_DELAY))}]
+    lassign $window latest root earliest latest
+    set stages [expr {int(floor(($target - $latest) / $LEAF_PAD_DELAY))}]
     puts [format "leaf target round %d: %s %.3f to %.3f ns, %d cells" $round [$root getName] $earliest $latest $stages]
     if {$stages > 0} {
       pad_root $root $stages
@@ -730,10 +732,7 @@ report_clock_figures cts_tree $CLOCK_CORNERS [list $gate_pin(u_gate_fe0) $gate_p
 # The constraints are read again with the tree built, so that the port
 # budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1
-foreach {mode sdc} $SDC_FILES {
-  read_sdc -mode $mode $sdc
-}
-set_mode [lindex $TIMING_MODES 0]
+read_mode_constraints $TIMING_MODES
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -hold -setup_margin $CTS_SETUP_MARGIN -hold_margin $CTS_HOLD_MARGIN

@@ -54,7 +54,7 @@ if {$view_corner ne ""} {
 }
 
 read_libraries
-read_db $RESULTS_DIR/5_route.odb
+read_db $RESULTS_DIR/5_eco.odb
 
 # FILL
 # Plain fill only: decap cells placed after routing can break spacing to the
@@ -80,7 +80,6 @@ foreach {mode sdc} $SDC_FILES {
     error "no constraints for mode $mode ($sdc)"
   }
   read_sdc -mode $mode $sdc
-  write_sdc -mode $mode $FINAL_BASE.$mode.sdc
   lappend modes $mode
 }
 set_mode [lindex $modes 0]
@@ -97,8 +96,15 @@ dict for {corner files} $CORNERS {
 # TIMING AT SS
 read_spef -name ss $FINAL_BASE.ss_100C_1v60.spef
 foreach mode $modes {
+  define_scene ss_$mode -mode $mode -liberty [concat $LIB_FILES $ADDITIONAL_LIBS] -spef ss
+}
+read_mode_constraints $modes
+foreach mode $modes {
+  write_sdc -mode $mode $FINAL_BASE.$mode.sdc
+}
+read_spef -name ss $FINAL_BASE.ss_100C_1v60.spef
+foreach mode $modes {
   set scene ss_$mode
-  define_scene $scene -mode $mode -liberty [concat $LIB_FILES $ADDITIONAL_LIBS] -spef ss
   puts [format "timing %s at ss, extracted: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $mode \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded > $REPORTS_DIR/final_timing_$mode.rpt

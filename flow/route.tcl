@@ -17,7 +17,7 @@ foreach {mode sdc} $SDC_FILES {
   }
 }
 if {[llength $modes]} {
-  set_mode [lindex $modes 0]
+  read_mode_constraints $modes
 }
 set_wire_values
 

@@ -350,7 +350,23 @@ proc read_timing_scenes {corners} {
     }
     lappend TIMING_MODES $mode
   }
-  set_mode [lindex $TIMING_MODES 0]
+  read_mode_constraints $TIMING_MODES
+}
+
+# The port budgets of an SDC count from the mean clock arrival of its own
+# mode, which the helper finds only in that mode's scenes. Each SDC is
+# therefore read again once its scenes exist, with its mode current. Read
+# only once, the shift budgets counted from an ideal clock, and hold repair
+# put 6 ns of delay cells on the reset and scan inputs.
+proc read_mode_constraints {modes} {
+  global SDC_FILES
+  foreach {mode sdc} $SDC_FILES {
+    if {$mode in $modes} {
+      set_mode $mode
+      read_sdc -mode $mode $sdc
+    }
+  }
+  set_mode [lindex $modes 0]
 }
 
 # Setup at the slow and typical corners, hold at the fast one.

@@ -62,10 +62,13 @@ layout_lane() {
   step own_checks_bad make own-checks-bad
   step route make route
   [ "$(cat build/ci/route.status)" = pass ] || return
+  step eco make eco
+  [ "$(cat build/ci/eco.status)" = pass ] || return
   step final make final
   [ "$(cat build/ci/final.status)" = pass ] || return
   step routed_slack_bad bash -c '! PENDING=/dev/null scripts/routed_slack.sh tests/cases/routed_slack_negative.log'
-  step routed_slack scripts/routed_slack.sh build/pnr/logs/5_route.log build/pnr/logs/6_final.log
+  step routed_slack scripts/routed_slack.sh build/pnr/logs/6_final.log build/pnr/logs/6_final_ss_100C_1v60.log \
+    build/pnr/logs/6_final_tt_025C_1v80.log build/pnr/logs/6_final_ff_n40C_1v95.log
   listed_step scan_shift scan_shift make scan-shift
   step equivalence make equivalence
 }

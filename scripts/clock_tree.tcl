@@ -11,6 +11,10 @@ proc clock_cell_role {inst pin} {
   if {[regexp {^s?dlclkp_[0-9]+$} $cell]} {
     return [expr {$pin eq "CLK" ? "gate" : "unexpected"}]
   }
+  # Antenna diodes on a routed clock net only load it.
+  if {[regexp {^diode_[0-9]+$} $cell]} {
+    return [expr {$pin eq "DIODE" ? "diode" : "unexpected"}]
+  }
   # The functional clock enters a root mux at A0. At A1 the ring mux takes
   # the core root clock for test mode only, which the functional walk leaves.
   if {[regexp {^mux2_[0-9]+$} $cell]} {
@@ -93,7 +97,7 @@ proc clock_walk {port_name} {
         unexpected {
           lappend unexpected "[$inst getName]/$pin ([[$inst getMaster] getName])"
         }
-        test {
+        test - diode {
         }
         default {
           lappend sinks [list [$iterm getName] $role $above]

@@ -1,0 +1,146 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $NUM_CORES
+file mkdir $REPORTS_DIR
+read_libraries {ss ff}
+# A round reads the routed layout or the last round's, and its timing comes
+# from a fresh extraction. Within one session the timer kept the first
+# extraction after the repair, so each round runs in a session of its own.
+set eco_from [setting_from_env ECO_FROM 5_route]
+set eco_to [setting_from_env ECO_TO 5_eco]
+read_db $RESULTS_DIR/$eco_from.odb
+set block [ord::get_db_block]
+set_dont_use $DONT_USE_CELLS
+set_wire_values
+
+# PARASITICS
+# The slow scenes take the routed wires at maximum RC and the fast ones at
+# minimum RC, as sign-off reads them.
+set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc extract_corners {} {
+  global RC_RULES_DIR RESULTS_DIR
+  foreach {name rules} [list max $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre min $RC_RULES_DIR/rules.openrcx.sky130A.min.calibre] {
+    define_process_corner -ext_model_index 0 $name
+    extract_parasitics -ext_model_file $rules
+    write_spef $RESULTS_DIR/eco_$name.spef
+    read_spef -name $name $RESULTS_DIR/eco_$name.spef
+  }
+}
+extract_corners
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+set modes {}
+foreach {mode sdc} $SDC_FILES {
+  read_sdc -mode $mode $sdc
+  define_scene ss_$mode -mode $mode -liberty [concat [list [dict get $CORNER_LIBS ss]] $ADDITIONAL_LIBS] -spef max
+  define_scene ff_$mode -mode $mode -liberty [concat [list [dict get $CORNER_LIBS ff]] $ADDITIONAL_LIBS] -spef min
+  lappend modes $mode
+}
+read_mode_constraints $modes
+foreach name {max min} {
+  read_spef -name $name $RESULTS_DIR/eco_$name.spef
+}
+
+proc report_eco_timing {stage} {
+  global modes
+  foreach mode $modes {
+    foreach corner {ss ff} {
+      set scene ${corner}_$mode
+      puts [format "timing %s %s at %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $mode $corner \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+  }
+}
+report_eco_timing "before $eco_to"
+
+# CELLS BEFORE THE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Slew and load first, then setup and hold in every scene. The hold margin
+# covers the change from these estimates to the final extraction.
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -hold -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_fences
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The wires of every net on a new, resized or moved cell are taken up, so the
+# router lays them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+detailed_route \
+  -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER \
+  -output_drc $REPORTS_DIR/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 1 \
+  -bridge_antennas \
+  -verbose 1
+
+# CHECKS
+set antenna_count [check_antennas -report_file $REPORTS_DIR/eco_antennas.rpt]
+puts "antenna violations after the eco: $antenna_count"
+drt::check_drc -output_file $REPORTS_DIR/eco_check_drc.rpt
+set drc_count 0
+set channel [open $REPORTS_DIR/eco_check_drc.rpt]
+foreach line [split [read $channel] \n] {
+  if {[string match -nocase "*violation type*" $line]} {
+    incr drc_count
+  }
+}
+close $channel
+if {$drc_count == 0 && [file size $REPORTS_DIR/eco_check_drc.rpt] > 0} {
+  error "cannot count the violations in $REPORTS_DIR/eco_check_drc.rpt"
+}
+puts "detailed route violations: $drc_count"
+set open_count [check_wiring]
+puts "wiring faults: $open_count"
+
+# RESULTS
+write_db $RESULTS_DIR/$eco_to.odb
+write_def $RESULTS_DIR/$eco_to.def
