@@ -14,7 +14,8 @@ ROUTE_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTE_MODES    := func shift
 
 ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/4_cts.odb
-FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+ECO_INPUTS   := flow/settings.tcl flow/eco.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_eco.odb
 
 # GDS MERGE
 SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -29,9 +30,10 @@ FINAL_FILES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).v 
                $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/$(TOP).$(corner).spef $(PNR_DIR)/$(TOP).$(corner).lib) \
                $(PNR_DIR)/$(TOP).gds
 
-.PHONY: route final
+.PHONY: route eco final
 
 route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/$(TOP).gds
 
 define route_checksum
@@ -56,13 +58,24 @@ endef
 $(ROUTE_SUMS)/route.sum: pnr-force $(PNR_DIR)/4_cts.odb $(ROUTE_VIEWS)
 	$(call route_checksum,$(ROUTE_INPUTS))
 
-$(ROUTE_SUMS)/final.sum: pnr-force $(PNR_DIR)/5_route.odb $(ROUTE_VIEWS)
+$(ROUTE_SUMS)/eco.sum: pnr-force $(PNR_DIR)/5_route.odb $(ROUTE_VIEWS)
+	$(call route_checksum,$(ECO_INPUTS))
+
+$(ROUTE_SUMS)/final.sum: pnr-force $(PNR_DIR)/5_eco.odb $(ROUTE_VIEWS)
 	$(call route_checksum,$(FINAL_INPUTS))
 
 # ROUTE
 $(PNR_DIR)/5_route.odb: $(ROUTE_SUMS)/route.sum
 	$(call route_session,route,,5_route,$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def)
 	@grep -h "^global route overflow\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_route.log
+
+# TIMING ECO ON THE ROUTED LAYOUT
+# Two rounds, each in a session of its own; the second starts from a fresh
+# extraction of the first.
+$(PNR_DIR)/5_eco.odb: $(ROUTE_SUMS)/eco.sum
+	$(call route_session,eco,ECO_FROM=5_route ECO_TO=5_eco_1,5_eco_1,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_1.odb)
+	$(call route_session,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco,5_eco_2,$(PNR_DIR)/5_eco.odb)
+	@grep -h "^eco\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_eco_1.log $(ROUTE_LOGS)/5_eco_2.log
 
 # FINAL VIEWS AND GDS
 # The layout, netlist, constraints, parasitics and abstract come from one
