@@ -83,11 +83,23 @@ set_false_path -hold -from $reset_inputs
 # SCAN PORTS
 # In this mode scan_in reaches only the scan data pins of the first flip-flop
 # of each chain, and scan_out is not sampled, but each chain's last flip-flop
-# still drives it. Both keep a clk_core budget of 1 ns outside the block, our
-# own choice, so they stay timed without an exception.
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -max 1.0 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -max 1.0 $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+# still drives it. Both keep a budget of 1 ns outside the block, our own
+# choice, so they stay timed without an exception. Chains 0 to 14 hold clk_core
+# flip-flops. Chain 15 holds the clk_ring flip-flops, so its ports count from
+# clk_ring, and no ring register reaches a port timed on clk_core.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 1.0 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 1.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set ring_scan_input [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -max 1.0 $ring_scan_input
+set_input_delay {*}$ring_outside -min 0.0 $ring_scan_input
+set ring_scan_output [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -max 1.0 $ring_scan_output
+set_output_delay {*}$ring_outside -min 0.0 $ring_scan_output

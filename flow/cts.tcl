@@ -348,18 +348,18 @@ if {$ring_feed_net ne "NULL"} {
 } else {
   puts "WARNING: the scan input of the ring clock mux is not the core root clock, so the ring is not padded"
 }
+
 # CLOCK TREES
-# Below every clock gate and free branch root of clk_core the tree is built
-# here in three levels: leaf cells each drive up to TREE_LEAF_FANOUT sinks,
-# middle cells up to TREE_MID_FANOUT leaf cells, each within its span, and
-# root cells beside the gate up to TREE_ROOT_FANOUT middle cells. Sinks and
-# cells are grouped by halving the set along its longer side, until each group
-# is small and close enough. A level costs about 0.45 ns at the slow corner,
-# so the tree builder's own trees of seven to eleven levels ended up to 3.7 ns
-# below their gates. Root cells stand at the gate, so that the long wires to
-# the middle cells are shared out among them. The tree builder's own trees took seven to eleven
-# levels of two-way branches and up to 3.7 ns at the slow corner. The ring's
-# small tree is left to the tree builder.
+# Below every clock gate and free branch root of clk_core, and below the ring
+# mux, the tree is built here in three levels: leaf cells each drive up to
+# TREE_LEAF_FANOUT sinks, middle cells up to TREE_MID_FANOUT leaf cells, each
+# within its span, and root cells beside the gate up to TREE_ROOT_FANOUT
+# middle cells. Sinks and cells are grouped by halving the set along its
+# longer side, until each group is small and close enough. A level costs
+# about 0.45 ns at the slow corner, and the tree builder's own trees of seven
+# to eleven levels of two-way branches ended up to 3.7 ns below their gates.
+# Root cells stand at the gate, so that the long wires to the middle cells are
+# shared out among them.
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -460,8 +460,7 @@ set tree_index 0
 foreach root $tree_roots {
   build_tree [output_net $root] clock_tree_[incr tree_index]
 }
-clock_tree_synthesis -clk_nets [list [$ring_net getName]] -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
-  -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW -apply_ndr none
+build_tree $ring_net ring_tree
 join_fences
 detailed_placement
 

@@ -60,12 +60,66 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# CONTROL NETS
+# scan_en and test_mode are constant in both modes, so the timer gives their
+# nets no slew and repair passes them by. With their case analysis lifted for
+# this one repair, the slew of their buffer trees is mended too (3.7 ns at ss
+# on clock gate SCE pins before).
+global_route -start_incremental
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports [list $SCAN_ENABLE_PORT test_mode]]
+}
+set_mode [lindex $modes 0]
+repair_design -case_ports
+read_mode_constraints $modes
+
+# PORT BUFFERS
+# Setup repair in the earlier stages took out some port buffers, so every
+# switching port that meets logic directly gets one again, beside its pin and
+# ahead of the repair that times it. Buffers, inverters and delay cells count
+# as buffers, and antenna diodes on a port net are no logic.
+proc plain_buffer {inst} {
+  return [regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} \
+    [[$inst getMaster] getName]]
+}
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *diode* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal] && ![plain_buffer $inst]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![plain_buffer $inst]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+    set x [expr {min(max([ord::dbu_to_microns [$pin_box xMin]], $core_x0), $core_x1 - 5)}]
+    set y [expr {min(max([ord::dbu_to_microns [$pin_box yMin]], $core_y0), $core_y1 - 3)}]
+    insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $PORT_BUFFER \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net
+    incr restored
+  }
+}
+puts "eco: $restored port buffers put back"
+
 # REPAIR
 # Slew and load first, then setup and hold in every scene. The hold margin
-# covers the change from these estimates to the final extraction.
-global_route -start_incremental
+# covers the change from these estimates to the final extraction. No buffer
+# is taken out, so the port buffers stay.
 repair_design -case_ports
-repair_timing -setup -hold -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
+repair_timing -setup -hold -skip_buffer_removal -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized

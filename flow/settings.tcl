@@ -17,8 +17,13 @@ set REPORTS_DIR $RESULTS_DIR/reports
 
 # LIBRARIES
 set PDK_DIR $::env(PDK_ROOT)/sky130A/libs.ref
-set TECH_LEF $PDK_DIR/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set SC_LEF $PDK_DIR/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The layout reads the kit's LEF views as the flow platform ships them, which
+# sign-off reads too. The kit's own cell LEF gives the diode a gate area as
+# well, which lowered every antenna ratio that the router checked, so 205 nets
+# passed there and failed at sign-off.
+set PLATFORM_DIR [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/sky130hd
+set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
+set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
 set MACRO_MASTER sky130_sram_1kbyte_1rw1r_32x256_8
 # The SRAM views are the run-time copies that synthesis and sign-off use: the
 # LEF with antenna gate areas, the typical Liberty without the 0.04 ns pin limit,
@@ -159,10 +164,10 @@ set CTS_HOLD_MARGIN 0.1
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
-# The eco aims a little past hold, because its estimates of the new wires come
-# before the final extraction.
-set ECO_SETUP_MARGIN 0.0
-set ECO_HOLD_MARGIN 0.03
+# The eco aims a little past zero, because its estimates of the new wires come
+# before the final extraction: a round that aimed at 0 ns ended at -0.04 ns.
+set ECO_SETUP_MARGIN 0.05
+set ECO_HOLD_MARGIN 0.05
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
 # TIMING
@@ -233,51 +238,77 @@ proc driver_of {iterm} {
   return NULL
 }
 
-# Puts an instance on the first free sites of the row at y, from x eastward,
-# and fixes it there.
+# Puts an instance on the free sites nearest to (x, y), in the row at y or up
+# to three rows above or below, and fixes it there. Taking the first free
+# sites eastward only moved the west trunk buffer 190 um east of the centre,
+# which made the west taps 0.15 ns later than the east ones.
 proc fix_on_row {inst x y} {
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
   set target_x [ord::microns_to_dbu $x]
   set target_y [ord::microns_to_dbu $y]
+  set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {$target_y < [$box yMin] || $target_y >= [$box yMax]
-        || $target_x < [$box xMin] || $target_x >= [$box xMax]} {
+    if {$target_x >= [$box xMin] && $target_x < [$box xMax]} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}] $row]
+    }
+  }
+  set candidates [lrange [lsort -integer -index 0 $rows] 0 6]
+  set low 1e12
+  set high -1e12
+  foreach item $candidates {
+    set box [[lindex $item 1] getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  set boxes {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
       continue
     }
-    set taken {}
-    foreach other [$block getInsts] {
-      if {$other eq $inst || ![$other isPlaced]} {
-        continue
-      }
-      set other_box [$other getBBox]
-      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-        lappend taken [list [$other_box xMin] [$other_box xMax]]
-      }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < $high && [$other_box yMax] > $low} {
+      lappend boxes [list [$other_box xMin] [$other_box xMax] [$other_box yMin] [$other_box yMax]]
     }
-    set site [[$row getSite] getWidth]
-    set row_x [$box xMin]
-    set left [expr {$row_x + (($target_x - $row_x) / $site) * $site}]
-    foreach span [lsort -integer -index 0 $taken] {
-      lassign $span span_left span_right
-      if {$span_right <= $left} {
-        continue
-      }
-      if {$span_left >= $left + $width} {
-        break
-      }
-      set left [expr {$row_x + (($span_right - $row_x + $site - 1) / $site) * $site}]
-    }
-    if {$left + $width > [$box xMax]} {
-      break
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $left [$box yMin]
-    $inst setPlacementStatus FIRM
-    return [expr {$left + $width}]
   }
-  error "no free sites for [$inst getName] near $x $y"
+  set best {}
+  foreach item $candidates {
+    lassign $item row_distance row
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach other_box $boxes {
+      lassign $other_box other_x0 other_x1 other_y0 other_y1
+      if {$other_y0 < [$box yMax] && $other_y1 > [$box yMin]} {
+        lappend taken [list $other_x0 $other_x1]
+      }
+    }
+    # Free gaps of the row between the cells that stand in it.
+    set gap_start [$box xMin]
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span span_left span_right
+      set first [expr {[$box xMin] + (($gap_start - [$box xMin] + $site - 1) / $site) * $site}]
+      set last [expr {[$box xMin] + (($span_left - $width - [$box xMin]) / $site) * $site}]
+      if {$last >= $first} {
+        set left [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+        set left [expr {min(max($left, $first), $last)}]
+        set distance [expr {abs($left - $target_x) + $row_distance}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $left $row]
+        }
+      }
+      set gap_start [expr {max($gap_start, $span_right)}]
+    }
+  }
+  if {![llength $best]} {
+    error "no free sites for [$inst getName] near $x $y"
+  }
+  lassign $best distance left row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  return [expr {$left + $width}]
 }
 
 # Cells that repair and the tree builder add inside a group fence join its
