@@ -76,7 +76,7 @@ and the bench run or layout run that covers it. Bench runs are named by their
        banks.
      - high
      - One bwr gate in each wing at the branch point, from one enable flip-flop.
-       Short regions get root buffers.
+       Every tree is padded at its root and its leaves to one target (P2).
      - insertion and skew reports after the clock tree
    * - R9
      - With a single split at the centre the front-end taps were 0.4 to 0.9 ns
@@ -165,6 +165,26 @@ and the bench run or layout run that covers it. Bench runs are named by their
        narrow to 85.1 um, which the global route of the clock-tree stage
        passed with no overflow.
      - global route overflow of the placement and clock-tree stages
+   * - P2
+     - The tree builder built the nets below the gates in seven to eleven
+       levels of two-way branches at about 0.45 ns each. Insertion reached
+       8.0 ns and skew 3.5 ns at ss (run 4), and padding a tree's root with
+       buffers spread over the trunk moved the latest tree from 8.4 to
+       17.8 ns.
+     - high
+     - Trees of at most three clkbuf_16 levels built by our own script, the
+       local gates at their tap, cells right below each root and in front of
+       each early leaf up to one target, and one trunk buffer a run, placed
+       at the start of its wire and nearest its point.
+     - own clock report on the clock-tree and routed layouts, runs 6 to 9
+   * - P3
+     - The ring root mux took the clk_scan port in shift, so the ring
+       flip-flops shifted at about 2 ns while the core leaves came at 7.8 ns,
+       5.8 ns of port skew at ss in the first sign-off run.
+     - medium
+     - The ring mux takes the core root clock in test mode, fed from the west
+       branch point and padded to the core's leaf arrival.
+     - sign-off clocks check in shift; the ring pad report of the clock stage
 
 Cases not reached by the review and left to the design: masking or unmasking
 a whole group mid-traffic, the shift mux switching between two running

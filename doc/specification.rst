@@ -13,6 +13,9 @@ What is seen at the ports and registers is specified in the interface
 document (``interface.rst``). This document covers how the block is built:
 pipeline, sizes, clocking, floorplan and test.
 
+The RTL is frozen at commit d520880. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in runs/.
+
 Pipeline
 --------
 
@@ -28,7 +31,7 @@ Edge  Stage                                             Place
 ====  ================================================  ===================
 0     link input register                               group band
 1     FIFO write; the heads are the crossing's words    group band
-2     threshold slot 0 (8 cells a group), to the centre group band, centre
+2     threshold slot 0 (8 cells a group) to the centre  group band, centre
 3     threshold slot 1                                  group band, centre
 4     threshold slot 2                                  group band, centre
 5     group offsets, global prefix, module sum,         centre
@@ -147,15 +150,18 @@ one crossing at ``W = ceil((2 + ceil(S/2)) / 3)`` words a cycle (9 at
 =====================  =========  ===========
 Unit at ``S = 48``     Cells      Flip-flops
 =====================  =========  ===========
-tcc_crossbar           29,952     2,856
-tcc_group (four)       27,723     5,332
-tcc_packer             7,858      1,402
-tcc_join               6,030      2,374
-tcc_buffer             3,403      1,476
-tcc_frame              2,098      387
-others                 2,933      373
-total                  79,997     14,200
+tcc_crossbar           30,028     2,856
+tcc_group (four)       28,109     5,388
+tcc_packer             7,786      1,402
+tcc_join               6,027      2,374
+tcc_buffer             3,328      1,476
+tcc_frame              2,466      387
+others                 2,371      373
+total                  80,115     14,256
 =====================  =========  ===========
+
+The table is the synthesis of the frozen RTL (commit d520880). The threshold
+read registers added 56 flip-flops to the groups since run 1.
 
 The output carries six words a crossing. A packet of more than six words
 therefore adds to the occupancy, and under sustained load the occupancy
@@ -188,10 +194,29 @@ branch east    3/4                    gate ``u_gate_bwr_east``, east wing free b
 
 The centre and branch-point taps are padded with delay cells to the arrival of
 the front-end taps, so the seven regional gates see one clock arrival. The
-trunk's buffers are placed by script. Only the nets below the gates and below
-the free branch points are given to the tree builder, and a region whose tree
-is shorter than the rest gets buffers at its root, so every region lands at
-one leaf target.
+first cell of each chain is sized to bring its gate within a fraction of a
+cell of the front-end gates. The trunk has one clkbuf_16 a run, each at the
+start of the wire that it drives, so a tap is three buffers from the root mux.
+The local gates of the free branches stand at their tap beside the regional
+gate, on the same padded net.
+
+Below every gate and every free branch root the tree is built by our own
+script in at most three levels of clkbuf_16, because a level costs about
+0.45 ns at the slow corner:
+
+- leaf cells drive up to 32 sinks within 150 um,
+- middle cells drive up to six leaf cells within 500 um,
+- root cells stand beside the gate and drive up to three middle cells each,
+  which shares the long wires from the gate among them.
+
+Sinks and cells are grouped by halving each set along its longer side until a
+group is small and close enough. A tree of up to 32 sinks is a single leaf
+cell at the gate, and one of up to six leaf cells has no middle level. The
+trees are then brought together in two steps, both at the slow corner: delay
+cells right below each root until its latest sink comes within one cell of
+the latest sink of the block, then small delay cells in front of each leaf
+cell up to one target for the whole block, set 0.15 ns before the latest leaf. The ring's
+small tree is built the same way below its mux.
 
 Regional gates
 ~~~~~~~~~~~~~~
@@ -221,27 +246,34 @@ In shift the gates are opened by scan_en on their SCE pins.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The first estimate was taken from the slow Liberty. The trunk as built (run 4
-in runs/) gives the figures in the right-hand column, which miss the limits.
+The first estimate was taken from the slow Liberty. The right-hand column is
+the trunk and trees as built in run 9 (runs/): the parts from the flow's
+report on the clock-tree stage, the totals from our clock report on the
+routed and extracted layout, with the 5% derates.
 
-=================================  ===============  ====================
-Part at ss, 1.60 V, 100 C          First budget     As built (run 4)
-=================================  ===============  ====================
-root mux to the regional gates     2.8 ns           3.1 to 3.3 ns
-tree below the gates               at most 1.6 ns   1.8 to 4.8 ns
-insertion (limit 4.5 ns)           at most 4.4 ns   8.03 ns
-skew (limit 0.6 ns)                                 3.47 ns
-spread at the gates (limit 0.2)                     0.19 ns
-=================================  ===============  ====================
+=================================  ===============  =====================
+Part at ss, 1.60 V, 100 C          First budget     As built (run 9)
+=================================  ===============  =====================
+clock port buffer and root mux     1.0 ns (with     0.70 ns
+                                   the north run)
+three trunk runs to the taps                        1.45 ns
+regional gate                      0.5 ns           0.36 ns
+below the gates                    at most 1.6 ns   2.0 to 2.7 ns
+insertion (limit 4.5 ns)           at most 4.4 ns   5.41 ns
+skew (limit 0.6 ns)                                 0.81 ns
+spread at the gates (limit 0.2)                     0.10 ns
+=================================  ===============  =====================
 
-The trunk comes close to its own aim, one arrival at all seven gates: the
-flow reports 0.19, 0.12 and 0.08 ns of spread at ss, tt and ff, and our own
-clock report, which applies the 5% derates, 0.205 ns at ss, just over the
-limit, and 0.120 and 0.085 ns at tt and ff. It is 0.4 ns slower than planned
-because each trunk run is about 1.9 mm of wire. The trees below the gates are
-the part to redesign. The bank-write and join trees span a whole wing or the
-centre column from one root, and no step yet brings the regions to one leaf
-target.
+At tt the same layout gives 2.93 ns of insertion, 0.43 ns of skew and
+0.06 ns of spread, and at ff 1.90, 0.29 and 0.04 ns. The gates see one
+arrival at every corner. Insertion at ss misses the limit, because a level
+of clkbuf_16 costs about 0.45 ns at the slow corner with a long wire, and
+three levels, the gate and the padding up to the latest tree come on top of
+2.15 ns of trunk. The latest trees are those of the bank write staging,
+whose registers the placer spreads between the packer and the banks. Skew
+meets the limit at tt and ff and misses it at ss after routing: the trees
+are balanced on the placement's wire estimates, and the routed mid-level
+wires spread the leaves by a further 0.3 ns.
 
 The enable of a gate is launched at the leaf clock, about 4.0 ns, and checked
 at the gate's clock pin, about 2.3 ns, one period later. It keeps about

@@ -16,4 +16,11 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 4    6da1c43   clock tree   +0.050               +0.10 ff   0                insertion 8.03, skew 3.47
 4    6da1c43   route        -1.344     -343      -0.214     12,034    0      9,934 diodes
 5    6da1c43   sign-off     -1.11      -263      -0.53 sh                     not signed off
+6    32bfb7e   clock tree   +0.076               +0.10 ff   6,820            insertion 4.83, skew 0.37
+6    32bfb7e   route        -0.991     -69.1     +0.286     6,693     0      own trees, ECO after
+6    32bfb7e   final        -0.042     -0.063    +0.426               0      two ECO rounds
+7    (flow)    final        +0.038     0         +0.390               0      ECO margin 0.05 ns
+8    (flow)    final        -0.290     -3.47     +0.300               0      platform LEFs, port buffers
+9    274065a   final        -0.241     -0.517    +0.399     6,842     0      trunk at its points
+9    274065a   sign-off     -0.293     -0.43     met                         not signed off
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

@@ -67,3 +67,28 @@ reasoning; none was proven by the tool:
   allows the old or the new mask.
 
 The mutant check stays in signoff/pending.
+
+Third draw
+----------
+
+The first sign-off run (run 5) drew 24 of 30 over all modules and 75% in
+control logic, with new survivors in the bridge's reply, the held bad address
+and the threshold write enables. The bench now requires a failed reply when
+the core is in reset at byte 4 or enters it before the next ring edge, reads
+every threshold pair back with the groups gated and running around writes to
+other pairs, and meets core resets with threshold accesses and bad addresses.
+On the frozen RTL of commit d520880 with the bench of commit 23e943e:
+
+==============================  ===================  =================
+Draw                            All modules          Control logic
+==============================  ===================  =================
+run 5 (commit 6da1c43)          24 of 30, 80%        75%
+frozen RTL, before the tests    26 of 30             20 of 20
+frozen RTL, with the tests      26 of 30, 86.7%      20 of 20, 100%
+==============================  ===================  =================
+
+The bars pass, so the mutant row left signoff/pending. Four survivors remain:
+the cap constant, ``valid_6`` without reset and the two clock requests of a
+masked group, for the reasons given above. The crossbar slot-39 mutant and
+the held bad address are each caught by one run only. The ten runs take
+about 12 s together in Verilator and 51 s in the simulator.

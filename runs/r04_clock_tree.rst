@@ -15,7 +15,7 @@ scan                7 s         16 chains (15 of 936 or 937, one of 152 on
                                 clk_ring), 29 lock-up latches
 clock tree          335 s       overflow 0; func setup +0.050 ns at ss, hold
                                 +0.100 ns at ff; shift hold +0.030 ns at ff
-route               about 430 s 0 router DRC violations, 0 antenna
+route               430 s       0 router DRC violations, 0 antenna
                                 violations by the router, 9,934 diodes;
                                 overflow 12,034 in the first global route
 final views, GDS    about 90 s  DEF, netlist, LEF, SDC by mode, SPEF and
