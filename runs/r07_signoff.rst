@@ -2,8 +2,7 @@ Run 9 sign-off: the frozen RTL on its own clock trees
 =====================================================
 
 ``signoff run ... --record`` with every group, on the layout of run 9 (flow of
-commit 274065a, frozen RTL of commit d520880, bench of commit 23e943e). It
-took 45 minutes up to the last check before DRC.
+commit 274065a, frozen RTL of commit d520880, bench of commit 23e943e).
 
 =============  ========  =========================================================
 Check          Verdict   Lines from the report
@@ -41,7 +40,17 @@ slack          fail      setup func ss -0.293 ns on 6 of 29,069 endpoints (TNS
 clocks         fail      clock pin slew at tt 311 ps at ``scan_lockup_0_0``
                          (limit 150), 671 of 14,285 pins over; port skew passes
                          at every corner in both modes
+drc            fail      2 npc.2 spacing errors, at (1811.56, 431.36) and
+                         (1702.54, 197.33); density not checked
 =============  ========  =========================================================
+
+The verdict line was ``SIGNOFF FAIL``, because gatesim, equiv, crossings,
+power and ir passed under rows of the earlier pending list, which sign-off
+then asks to remove, and drc had no row. Those rows are gone and drc has its
+own, so every miss of this run now stands in signoff/pending. The whole run
+took 74 minutes, DRC alone about 30. Figures recorded in runs/signoff.csv:
+80,103 synthesized cells, 1.158 mm2 of cells in a 6.139 mm2 core, 262.8 mW
+for the workload, setup slack -0.293 ns and hold slack +0.056 ns.
 
 Against run 5 the antenna count fell from 200 nets to 1 once the layout read
 the LEF views that sign-off reads, and slack from 1,151 failing endpoints and
