@@ -61,3 +61,7 @@ max = 3.0
 [[goal]]
 figure = "bench_max_empty_latency_cycles"   # last input word to first frame word, empty buffer
 max = 18
+
+[[goal]]
+figure = "die_area_um2"          # outline at 54% utilization of 3.36 mm2 of cells and macros as placed
+max = 6360000
