@@ -15,6 +15,10 @@ checks_need = @for file in $(1); do test -f $$file || { echo "FAIL missing $$fil
 
 CLOCK_DEF  ?= $(BUILD)/pnr/4_cts.def
 CLOCK_SPEF ?=
+# A path with % for the corner (build/pnr/cordelia_tcc.%.spef) gives each corner's session its
+# own extraction, where CLOCK_SPEF gives every corner the same one.
+CLOCK_SPEF_PATTERN ?=
+clock_spef = $(if $(CLOCK_SPEF_PATTERN),$(subst %,$(1),$(CLOCK_SPEF_PATTERN)),$(CLOCK_SPEF))
 GATED_INPUT ?= $(firstword $(wildcard $(BUILD)/pnr/cordelia_tcc.def $(BUILD)/pnr/4_cts.def) $(BUILD)/synth/cordelia_tcc.v)
 SCAN_NETLIST ?= $(BUILD)/pnr/cordelia_tcc.v
 RESET_X_NETLIST ?= $(BUILD)/synth/cordelia_tcc.v
@@ -29,10 +33,10 @@ own-checks-bad: clock-report-bad gated-share-bad scan-shift-small scan-shift-bad
 # One openroad session a corner, because several corners in one session mix
 # their clock latencies.
 clock-report: $(CHECKS_VIEWS)
-	$(call checks_need,$(CLOCK_DEF) $(CLOCK_SPEF))
+	$(call checks_need,$(CLOCK_DEF) $(foreach corner,$(CHECKS_CORNERS),$(call clock_spef,$(corner))))
 	@mkdir -p $(CHECKS_DIR)/clock
 	@failed=0; for corner in $(CHECKS_CORNERS); do \
-	  CLOCK_DEF=$(abspath $(CLOCK_DEF)) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=$$corner \
+	  CLOCK_DEF=$(abspath $(CLOCK_DEF)) CLOCK_SPEF=$(abspath $(call clock_spef,$$corner)) CORNER=$$corner \
 	    $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$$corner.log 2>&1 || failed=$$((failed + 1)); \
 	  $(CHECKS_LINES) $(CHECKS_DIR)/clock/$$corner.log || tail -n 20 $(CHECKS_DIR)/clock/$$corner.log; \
 	done; \
