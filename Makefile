@@ -10,13 +10,14 @@ include $(sort $(wildcard tools/*.mk))
 
 # SIGN-OFF
 signoff-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 signoff-early: $(BUILD)/pnr/place.def
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+# The GDS brings every stage before it, from synthesis through the ECO.
+signoff: $(BUILD)/pnr/$(TOP).gds
+	CONFIG=$(CONFIG) BUILD=$(BUILD) TOP=$(TOP) bash scripts/signoff_all.sh
 
 # CONTINUOUS INTEGRATION
 check:

@@ -80,7 +80,7 @@ layout_pid=$!
 wait $function_pid
 wait $layout_pid
 
-expected="signoff_bench synth reset_x place floorplan_check floorplan_check_bad own_checks_bad signoff_early gated_share cts clock_report route final routed_slack_bad routed_slack scan_shift equivalence"
+expected="signoff_bench synth reset_x place floorplan_check floorplan_check_bad own_checks_bad signoff_early gated_share cts clock_report route eco final routed_slack_bad routed_slack scan_shift equivalence"
 passed=0
 open=0
 failed=0

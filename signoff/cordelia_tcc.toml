@@ -5,6 +5,7 @@ design = "design.json"
 layout = "build/pnr"
 views = "build/views"
 sram = "sky130_sram_1kbyte_1rw1r_32x256_8"
+sram_lib = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib"
 
 # The layout folder also holds the flow's netlist (cordelia_tcc.v), its SDC by mode
 # (cordelia_tcc.func.sdc, cordelia_tcc.shift.sdc) and its SPEF by corner (cordelia_tcc.CORNER.spef),
@@ -24,13 +25,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
-# Run-time copies of the SRAM views: the Liberty without the 0.04 ns slew limit on address and
-# mask pins, and the LEF with an antenna gate area on every input pin.
+# Sign-off times the SRAM by the kit's own Liberty, the typical one at every corner since the kit
+# ships no other, with its 0.04 ns slew limit on the address and mask pins. The flow reads a
+# run-time copy without that limit. The LEF is the run-time copy with ANTENNAGATEAREA 0.06 on every
+# input pin, which is stricter than the kit's LEF, which has no antenna data.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$views/$sram.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/$sram.gds"
-lib = { slow = "$views/$sram.lib", typical = "$views/$sram.lib", fast = "$views/$sram.lib" }
+lib = { slow = "$sram_lib", typical = "$sram_lib", fast = "$sram_lib" }
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
