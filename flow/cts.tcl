@@ -296,6 +296,10 @@ foreach {side gate source} $padded {
     }
   }
   $first swapMaster [$db findMaster $best]
+  # A wider cell would overlap its fixed neighbour, so it takes the nearest
+  # free sites again.
+  lassign [$first getLocation] first_x first_y
+  fix_on_row $first [ord::dbu_to_microns $first_x] [ord::dbu_to_microns $first_y]
   puts [format "pad %s: first cell %s, gate %.3f ns from the front-end gates" $side $best $best_error]
 }
 
@@ -315,7 +319,7 @@ if {[$ring_scan_pin getNet] eq "NULL"} {
   # gap beside the banks. Taken at the fe0 tap, the ring landed 0.5 ns after
   # the core leaves with no delay cell at all.
   set ring_feed_net [trunk_run ring_feed_west $branch_west $trunk_y [expr {$core_x0 + 20}] $trunk_y 1 $west_net]
-  set ring_feed_net [trunk_run ring_feed_south [expr {$core_x0 + 20}] $trunk_y $ring_x $ring_y 1 $ring_feed_net]
+  set ring_feed_net [trunk_run ring_feed_south [expr {$core_x0 + 20}] $trunk_y $ring_x $ring_y $RING_FEED_SOUTH_STAGES $ring_feed_net]
 }
 
 proc build_ring_pad {stages} {
@@ -420,7 +424,7 @@ proc build_tree {net name} {
   set leaves {}
   set middles {}
   set roots {}
-  if {[llength $sinks] <= $TREE_LEAF_FANOUT} {
+  if {[llength [halve $sinks $TREE_LEAF_FANOUT [ord::microns_to_dbu $TREE_LEAF_SPAN]]] == 1} {
     set groups [list $sinks]
     set root_name ${name}_leaf
   } else {
@@ -463,6 +467,7 @@ foreach root $tree_roots {
 build_tree $ring_net ring_tree
 join_fences
 detailed_placement
+check_placement -verbose
 
 # LEAF TARGET
 # Every tree of clk_core is delayed by cells right below its root until its
@@ -737,7 +742,7 @@ repair_design -case_ports
 repair_timing -setup -hold -setup_margin $CTS_SETUP_MARGIN -hold_margin $CTS_HOLD_MARGIN
 join_fences
 detailed_placement
-check_placement
+check_placement -verbose
 
 # FIGURES
 estimate_parasitics -placement

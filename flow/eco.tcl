@@ -54,6 +54,27 @@ proc report_eco_timing {stage} {
 }
 report_eco_timing "before $eco_to"
 
+# SLOW REPAIR BUFFERS
+# A buffer that an earlier round placed badly is taken out, so that this
+# round's repair lays its net again.
+set slow [slow_repair_buffers $ECO_BUFFER_BOUND]
+foreach item [lrange $slow 0 9] {
+  lassign $item inst delay
+  puts [format "eco: slow repair buffer %s (%s) %.3f ns" [$inst getName] [[$inst getMaster] getName] $delay]
+}
+set rejoined {}
+foreach item $slow {
+  foreach iterm [[lindex $item 0] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend rejoined [[$iterm getNet] getName]
+    }
+  }
+}
+if {[llength $slow]} {
+  remove_buffers {*}[lmap item $slow {[lindex $item 0] getName}]
+}
+puts "eco: [llength $slow] repair buffers over $ECO_BUFFER_BOUND ns taken out"
+
 # CELLS BEFORE THE REPAIR
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -133,8 +154,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New cells keep a site free on each side, as the tie cells do: legalized
+# against a tie cell, a new cell broke the implant spacing (npc.2) twice in
+# run 9. Padding the resized cells too moved so many neighbours that each
+# round routed 15,000 nets again.
+set moved [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
+}]
 join_fences
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[llength $moved]} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -154,6 +185,12 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+foreach name $rejoined {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

@@ -103,6 +103,20 @@ foreach mode $modes {
   write_sdc -mode $mode $FINAL_BASE.$mode.sdc
 }
 read_spef -name ss $FINAL_BASE.ss_100C_1v60.spef
+
+# SLOW REPAIR BUFFERS
+# The last ECO round has no later round to lay them again, so a repair
+# buffer over the bound stops the flow here.
+set slow [slow_repair_buffers $ECO_BUFFER_BOUND]
+foreach item [lrange $slow 0 9] {
+  lassign $item inst delay
+  puts [format "final: slow repair buffer %s (%s) %.3f ns" [$inst getName] [[$inst getMaster] getName] $delay]
+}
+puts "final: [llength $slow] repair buffers over $ECO_BUFFER_BOUND ns"
+if {[llength $slow]} {
+  error "[llength $slow] repair buffers are slower than $ECO_BUFFER_BOUND ns at ss"
+}
+
 foreach mode $modes {
   set scene ss_$mode
   puts [format "timing %s at ss, extracted: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $mode \

@@ -62,25 +62,22 @@ foreach {x0 x1} [list $core_x0 [expr {$core_x0 + $wing_width}] [expr {$core_x1 -
 }
 
 # PINS
-set core_width [expr {$core_x1 - $core_x0}]
-set quarter [expr {$core_width / $LINK_GROUPS}]
-set link_span [expr {$quarter / $LINKS_PER_GROUP}]
-for {set link 0} {$link < $LINK_GROUPS * $LINKS_PER_GROUP} {incr link} {
-  set group [expr {$link / $LINKS_PER_GROUP}]
-  set begin [expr {$core_x0 + $group * $quarter + ($link % $LINKS_PER_GROUP) * $link_span}]
-  set names [list link_valid\[$link\]]
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend names link_word\[[expr {32 * $link + $bit}]\]
+lassign $DIE_AREA die_x0 die_y0 die_x1 die_y1
+foreach pin [pin_plan] {
+  lassign $pin name side position
+  switch $side {
+    bottom { set options [list -layer $IO_PLACER_V -pin_size $PIN_SIZE_V -location [list $position $die_y0]] }
+    top    { set options [list -layer $IO_PLACER_V -pin_size $PIN_SIZE_V -location [list $position $die_y1]] }
+    left   { set options [list -layer $IO_PLACER_H -pin_size $PIN_SIZE_H -location [list $die_x0 $position]] }
   }
-  set_io_pin_constraint -pin_names $names -region bottom:[format %.2f $begin]-[format %.2f [expr {$begin + $link_span}]]
+  place_pin -pin_name $name {*}$options -force_to_die_boundary
 }
-set middle [expr {($core_x0 + $core_x1) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports $SOUTH_MIDDLE_PINS] \
-  -region bottom:[expr {$middle - $SOUTH_MIDDLE_WIDTH / 2}]-[expr {$middle + $SOUTH_MIDDLE_WIDTH / 2}]
-set_io_pin_constraint -pin_names [get_ports $NORTH_PINS] \
-  -region top:[format %.2f [expr {$core_x0 + $core_width / 3}]]-[format %.2f [expr {$core_x0 + 2 * $core_width / 3}]]
-set_io_pin_constraint -pin_names [get_ports $WEST_PINS] -region left:*
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 20
+set unplaced [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0 ? [$bterm getName] : [continue]}
+}]
+if {[llength $unplaced]} {
+  error "pins outside the pin plan: [lrange $unplaced 0 9]"
+}
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_replace.tcl]

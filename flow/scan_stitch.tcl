@@ -8,6 +8,8 @@ lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
 set centre_x0 [expr {$core_x0 + 3 * $MACRO_WIDTH + 4 * $MACRO_SPACING}]
 set centre_x1 [expr {$core_x1 - 3 * $MACRO_WIDTH - 4 * $MACRO_SPACING}]
 set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
+set scan_buffer_master [$db findMaster $SCAN_BUFFER_CELL]
+set scan_buffers 0
 set strip [ord::microns_to_dbu $SCAN_STRIP_HEIGHT]
 
 proc net_driver {net} {
@@ -192,6 +194,23 @@ foreach flops $ordered_chains {
       $latch setPlacementStatus PLACED
       incr lockups
     }
+    # A hop longer than SCAN_BUFFER_DISTANCE is driven by a buffer beside
+    # the previous flip-flop, so that its Q pin does not carry the long scan
+    # wire: the worst path after stitching in run 9 was such a Q pin, and it
+    # cost 1.46 ns of slack at placement.
+    if {$previous ne "NULL"} {
+      lassign [$previous getLocation] x y
+      lassign [$inst getLocation] next_x next_y
+      if {abs($next_x - $x) + abs($next_y - $y) > [ord::microns_to_dbu $SCAN_BUFFER_DISTANCE]} {
+        set buffer [odb::dbInst_create $block $scan_buffer_master scan_buffer_${chain}_$scan_buffers]
+        [$buffer findITerm A] connect $data_net
+        set data_net [odb::dbNet_create $block scan_buffer_${chain}_${scan_buffers}_x]
+        [$buffer findITerm X] connect $data_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr scan_buffers
+      }
+    }
     set scd [$inst findITerm SCD]
     $scd disconnect
     $scd connect $data_net
@@ -253,4 +272,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "scan chains: [llength $lengths] chains of [join $lengths {, }] flip-flops, $lockups lock-up latches"
+puts "scan chains: [llength $lengths] chains of [join $lengths {, }] flip-flops, $lockups lock-up latches, $scan_buffers buffers on hops over $SCAN_BUFFER_DISTANCE um"

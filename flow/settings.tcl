@@ -66,12 +66,84 @@ set TAP_DISTANCE 14
 # PINS
 set IO_PLACER_H met3
 set IO_PLACER_V met2
-set SOUTH_MIDDLE_PINS {clk_core clk_scan test_mode scan_en scan_in* scan_out* rst_core_n}
-set SOUTH_MIDDLE_WIDTH 240
-set NORTH_PINS {frame_data* frame_strobe}
-set WEST_PINS {clk_ring rst_ring_n ring_*}
 set LINKS_PER_GROUP 6
 set LINK_GROUPS 4
+set LINK_PIN_PITCH 4.14      ;# nine met2 tracks
+set SOUTH_MIDDLE_PITCH 1.38  ;# three met2 tracks
+set NORTH_PIN_PITCH 8.28     ;# eighteen met2 tracks
+set WEST_PIN_PITCH 5.44      ;# eight met3 tracks
+set WEST_PIN_START 40.46
+set PIN_TRACK_OFFSET_V 0.23
+set PIN_TRACK_PITCH_V 0.46
+set PIN_TRACK_OFFSET_H 0.34
+set PIN_TRACK_PITCH_H 0.68
+set PIN_SIZE_V {0.14 0.485}
+set PIN_SIZE_H {0.8 0.3}
+
+# PIN ORDER
+# Every signal pin has a set place, so that the receiver block, the
+# serializers and the ring neighbours can rely on it. South, west to east:
+# each link in its 1/24 of the edge, its valid first, then word bits 0 to 31,
+# and the clock, test and scan pins at the middle with clk_core at the exact
+# middle. North: frame_strobe, then frame_data bits 0 to 191, centred. West,
+# south to north: the ring clock, reset, input and output ports. Returns
+# {name side position} in order, positions in um along the edge.
+proc pin_plan {} {
+  global CORE_AREA LINK_GROUPS LINKS_PER_GROUP LINK_PIN_PITCH SOUTH_MIDDLE_PITCH NORTH_PIN_PITCH
+  global WEST_PIN_PITCH WEST_PIN_START PIN_TRACK_OFFSET_V PIN_TRACK_PITCH_V PIN_TRACK_OFFSET_H PIN_TRACK_PITCH_H
+  lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+  set on_v [list apply {{offset pitch x} {format %.2f [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]}} $PIN_TRACK_OFFSET_V $PIN_TRACK_PITCH_V]
+  set on_h [list apply {{offset pitch y} {format %.2f [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]}} $PIN_TRACK_OFFSET_H $PIN_TRACK_PITCH_H]
+  set plan {}
+
+  # SOUTH: LINKS
+  set links [expr {$LINK_GROUPS * $LINKS_PER_GROUP}]
+  set link_span [expr {($core_x1 - $core_x0) / $links}]
+  set margin [expr {($link_span - 32 * $LINK_PIN_PITCH) / 2.0}]
+  for {set link 0} {$link < $links} {incr link} {
+    set begin [expr {$core_x0 + $link * $link_span + $margin}]
+    lappend plan [list link_valid\[$link\] bottom [{*}$on_v $begin]]
+    for {set bit 0} {$bit < 32} {incr bit} {
+      lappend plan [list link_word\[[expr {32 * $link + $bit}]\] bottom [{*}$on_v [expr {$begin + ($bit + 1) * $LINK_PIN_PITCH}]]]
+    }
+  }
+
+  # SOUTH: CLOCK, RESET, TEST AND SCAN
+  set middle_order {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend middle_order scan_in\[$chain\]
+  }
+  lappend middle_order scan_en test_mode clk_scan clk_core rst_core_n
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend middle_order scan_out\[$chain\]
+  }
+  set middle [{*}$on_v [expr {($core_x0 + $core_x1) / 2.0}]]
+  set core_index [lsearch -exact $middle_order clk_core]
+  foreach name $middle_order index [lsearch -all $middle_order *] {
+    lappend plan [list $name bottom [{*}$on_v [expr {$middle + ($index - $core_index) * $SOUTH_MIDDLE_PITCH}]]]
+  }
+
+  # NORTH
+  set north_begin [expr {($core_x0 + $core_x1) / 2.0 - 96 * $NORTH_PIN_PITCH}]
+  lappend plan [list frame_strobe top [{*}$on_v $north_begin]]
+  for {set bit 0} {$bit < 192} {incr bit} {
+    lappend plan [list frame_data\[$bit\] top [{*}$on_v [expr {$north_begin + ($bit + 1) * $NORTH_PIN_PITCH}]]]
+  }
+
+  # WEST
+  set west_order {clk_ring rst_ring_n ring_in_strobe}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend west_order ring_in_data\[$bit\]
+  }
+  lappend west_order ring_out_strobe
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend west_order ring_out_data\[$bit\]
+  }
+  foreach name $west_order index [lsearch -all $west_order *] {
+    lappend plan [list $name left [{*}$on_h [expr {$WEST_PIN_START + $index * $WEST_PIN_PITCH}]]]
+  }
+  return $plan
+}
 
 # POWER GRID
 set POWER_NET VDD
@@ -90,6 +162,8 @@ set SCAN_ENABLE_PORT scan_en
 set SCAN_CHAINS 16
 set SCAN_LOCKUP_CELL sky130_fd_sc_hd__dlxtn_1
 set SCAN_STRIP_HEIGHT 25
+set SCAN_BUFFER_CELL sky130_fd_sc_hd__buf_2
+set SCAN_BUFFER_DISTANCE 60
 
 # PLACEMENT
 set PLACE_DENSITY 0.55
@@ -133,12 +207,18 @@ set PAD_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_f
 set PAD_STAGES_CENTRE 6
 set PAD_STAGES_BRANCH 3
 set RING_PAD_STAGES 8
+# The ring's shift clock runs 700 um south beside the west banks, which in
+# one met4 piece broke the antenna ratio, so it has two stages.
+set RING_FEED_SOUTH_STAGES 2
 set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
 set CTS_BUFFERS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_CLUSTER_SIZE 32
 set CTS_MAX_SKEW 0.3
 set TREE_CELL sky130_fd_sc_hd__clkbuf_16
-set TREE_LEAF_FANOUT 32
+# Leaves of 32 sinks gave 0.155 to 0.18 ns of clock pin slew at tt, over
+# the 150 ps limit, and a single leaf over sinks a wing apart gave 0.37 ns, so
+# a leaf takes 20 sinks within 150 um.
+set TREE_LEAF_FANOUT 20
 set TREE_LEAF_SPAN 150
 set TREE_MID_FANOUT 6
 set TREE_MID_SPAN 500
@@ -168,6 +248,11 @@ set MIN_CLK_ROUTING_LAYER met3
 # before the final extraction: a round that aimed at 0 ns ended at -0.04 ns.
 set ECO_SETUP_MARGIN 0.05
 set ECO_HOLD_MARGIN 0.05
+# A repair buffer slower than this at ss is taken out at the start of the
+# next round, so that the repair lays that net again, and fails the final
+# stage if it is still there. Run 10 left one of 2.27 ns on an SRAM read path;
+# a buffer at the 0.75 ns slew limit takes under 1 ns.
+set ECO_BUFFER_BOUND 1.2
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
 # TIMING
@@ -305,6 +390,7 @@ proc fix_on_row {inst x y} {
     error "no free sites for [$inst getName] near $x $y"
   }
   lassign $best distance left row
+  $inst setPlacementStatus PLACED
   $inst setOrient [$row getOrient]
   $inst setLocation $left [[$row getBBox] yMin]
   $inst setPlacementStatus FIRM
@@ -513,6 +599,40 @@ proc route_for_overflow {stage} {
   }
   close $route_log
   puts "global route overflow: $tracks tracks on $edges gcell edges"
+}
+
+# Buffers and inverters that the repairs added, with their delay from input
+# to output where it exceeds the bound, slowest first. The latest arrivals of
+# all scenes are read, which are those of the slow corner.
+proc latest_arrival {pin} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+}
+
+proc slow_repair_buffers {bound} {
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+        || ![regexp {^(load_slew|rebuffer|split|wire|max_cap|max_length|fanout|hold|buffer)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    set in [latest_arrival [sta::db_to_sta_pin [$inst findITerm A]]]
+    set out [latest_arrival [sta::db_to_sta_pin $output]]
+    if {$in ne "" && $out ne "" && $out - $in > $bound} {
+      lappend slow [list $inst [expr {$out - $in}]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $slow]
 }
 
 proc set_wire_values {} {

@@ -13,15 +13,6 @@ proc result {name ok detail} {
   }
 }
 
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
@@ -29,7 +20,7 @@ proc um {value} {
 proc run_checks {} {
   global placed_def MACRO_MASTER MACRO_WING_BANKS MACRO_HALO_X MACRO_HALO_Y CORE_UTILIZATION
   global CORE_UTILIZATION_TOLERANCE DIE_AREA CORE_AREA GROUP_BAND_HEIGHT LINK_GROUPS LINKS_PER_GROUP
-  global MACRO_SPACING SCAN_CHAINS SOUTH_MIDDLE_PINS SOUTH_MIDDLE_WIDTH NORTH_PINS WEST_PINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  global MACRO_SPACING SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
   # DESIGN
   if {![file exists $placed_def]} {
@@ -195,7 +186,13 @@ proc run_checks {} {
     if {abs($x1 - $die_x1) < 0.01} { return right }
     return inside
   }
-  set quarter [expr {$core_width / $LINK_GROUPS}]
+  # Every signal pin must stand on its edge at the place that the pin plan
+  # gives it, which holds the order along each edge.
+  array set planned {}
+  foreach pin [pin_plan] {
+    lassign $pin name want_side position
+    set planned($name) [list $want_side $position]
+  }
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -206,44 +203,25 @@ proc run_checks {} {
       lappend pin_faults "$name has no pin shape"
       continue
     }
-    set side [pin_side $place $DIE_AREA]
-    set x [lindex $place 0]
-    set want_side ""
-    set low 0
-    set high 0
-    if {[regexp {^link_word\[([0-9]+)\]$} $name -> bit] || [regexp {^link_valid\[([0-9]+)\]$} $name -> link]} {
-      if {[info exists bit]} {
-        set link [expr {$bit / 32}]
-        unset bit
-      }
-      set group [expr {$link / $LINKS_PER_GROUP}]
-      set want_side bottom
-      set low [expr {$core_x0 + $group * $quarter - 1}]
-      set high [expr {$core_x0 + ($group + 1) * $quarter + 1}]
-    } elseif {[matches_any $name $SOUTH_MIDDLE_PINS]} {
-      set want_side bottom
-      set middle [expr {($core_x0 + $core_x1) / 2.0}]
-      set low [expr {$middle - $SOUTH_MIDDLE_WIDTH / 2.0 - 1}]
-      set high [expr {$middle + $SOUTH_MIDDLE_WIDTH / 2.0 + 1}]
-    } elseif {[matches_any $name $NORTH_PINS]} {
-      set want_side top
-      set low [expr {$core_x0 + $core_width / 3.0 - 1}]
-      set high [expr {$core_x0 + 2 * $core_width / 3.0 + 1}]
-    } elseif {[matches_any $name $WEST_PINS]} {
-      set want_side left
-    } else {
+    if {![info exists planned($name)]} {
       lappend pin_faults "$name is in no pin group of the plan"
       continue
     }
+    lassign $planned($name) want_side position
+    set side [pin_side $place $DIE_AREA]
+    set along [expr {$want_side eq "left" ? [lindex $place 1] : [lindex $place 0]}]
     incr checked
     if {$side ne $want_side} {
       lappend pin_faults "$name on the $side edge, planned $want_side"
-    } elseif {$want_side ne "left" && ($x < $low || $x > $high)} {
-      lappend pin_faults [format "%s at x %.2f, planned %.2f to %.2f" $name $x $low $high]
+    } elseif {abs($along - $position) > 0.005} {
+      lappend pin_faults [format "%s at %.2f um along the %s edge, planned %.2f" $name $along $side $position]
     }
   }
+  if {$checked != [array size planned]} {
+    lappend pin_faults "$checked signal pins in the layout, [array size planned] in the plan"
+  }
   result pins [expr {[llength $pin_faults] == 0 && $checked > 0}] \
-    [expr {[llength $pin_faults] ? "[llength $pin_faults] faults: [join [lrange $pin_faults 0 4] {; }]" : "$checked signal pins on their planned sides and stretches"}]
+    [expr {[llength $pin_faults] ? "[llength $pin_faults] faults: [join [lrange $pin_faults 0 4] {; }]" : "$checked signal pins at their planned places, in the planned order"}]
 
   # SCAN
   set plain_flops {}

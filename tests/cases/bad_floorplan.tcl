@@ -1,5 +1,6 @@
-# Writes a copy of a placed DEF with bank 0 turned by 180 degrees and
-# link_word[0] moved from the south edge to the north edge.
+# Writes a copy of a placed DEF with bank 0 turned by 180 degrees,
+# link_word[0] moved from the south edge to the north edge, and frame_data[0]
+# and frame_data[1] swapped.
 # Usage: tclsh bad_floorplan.tcl PLACED.def BAD.def
 lassign $argv source_def bad_def
 set handle [open $source_def]
@@ -16,8 +17,16 @@ if {$moved} {
   regsub $pin_pattern $text "\\1[expr {($die_x0 + $die_x1) / 2}] $north_y\\4S" text
 }
 
-if {$turned != 1 || $moved != 1} {
-  puts stderr "bad_floorplan: bank 0 turned $turned times, link_word\[0\] moved $moved times"
+set swapped 0
+set first_pattern {(\n\s*- frame_data\[0\] \+ NET frame_data\[0\][^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )}
+set second_pattern {(\n\s*- frame_data\[1\] \+ NET frame_data\[1\][^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )}
+if {[regexp $first_pattern $text -> head first_x tail] && [regexp $second_pattern $text -> head second_x tail]} {
+  incr swapped [regsub $first_pattern $text "\\1$second_x\\3" text]
+  incr swapped [regsub $second_pattern $text "\\1$first_x\\3" text]
+}
+
+if {$turned != 1 || $moved != 1 || $swapped != 2} {
+  puts stderr "bad_floorplan: bank 0 turned $turned times, link_word\[0\] moved $moved times, frame_data\[0\] and \[1\] swapped $swapped times"
   exit 1
 }
 set handle [open $bad_def w]
