@@ -101,10 +101,11 @@ check-floorplan-bad: $(PNR_DIR)/place.def
 	tclsh tests/cases/bad_floorplan.tcl $(PNR_DIR)/place.def $(PNR_DIR)/bad/place.def
 	@if PLACED_DEF=$(abspath $(PNR_DIR)/bad/place.def) openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl \
 	    > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; then \
-	  echo "the check passed a floorplan with a turned bank and a moved pin"; exit 1; \
+	  echo "the check passed a floorplan with a turned bank, a moved pin and two swapped pins"; exit 1; \
 	fi
 	@grep -q "^FAIL bank_0: .* R180 " $(PNR_LOGS)/check_floorplan_bad.log || { echo "the turned bank was not found"; exit 1; }
 	@grep -q "^FAIL pins: .*link_word\[0\] on the top edge" $(PNR_LOGS)/check_floorplan_bad.log || { echo "the moved pin was not found"; exit 1; }
+	@grep -q "^FAIL pins: .*frame_data\[0\] at .* planned" $(PNR_LOGS)/check_floorplan_bad.log || { echo "the swapped pins were not found"; exit 1; }
 	@echo "the check failed the broken floorplan as it should:"
 	@grep "^FAIL" $(PNR_LOGS)/check_floorplan_bad.log
 

@@ -70,13 +70,14 @@ $(PNR_DIR)/5_route.odb: $(ROUTE_SUMS)/route.sum
 	@grep -h "^global route overflow\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_route.log
 
 # TIMING ECO ON THE ROUTED LAYOUT
-# Three rounds, each in a session of its own, each from a fresh extraction of
+# Four rounds, each in a session of its own, each from a fresh extraction of
 # the one before.
 $(PNR_DIR)/5_eco.odb: $(ROUTE_SUMS)/eco.sum
 	$(call route_session,eco,ECO_FROM=5_route ECO_TO=5_eco_1,5_eco_1,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_1.odb)
 	$(call route_session,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco_2,5_eco_2,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_2.odb)
-	$(call route_session,eco,ECO_FROM=5_eco_2 ECO_TO=5_eco,5_eco_3,$(PNR_DIR)/5_eco.odb)
-	@grep -h "^eco\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_eco_1.log $(ROUTE_LOGS)/5_eco_2.log $(ROUTE_LOGS)/5_eco_3.log
+	$(call route_session,eco,ECO_FROM=5_eco_2 ECO_TO=5_eco_3,5_eco_3,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_3.odb)
+	$(call route_session,eco,ECO_FROM=5_eco_3 ECO_TO=5_eco,5_eco_4,$(PNR_DIR)/5_eco.odb)
+	@grep -h "^eco\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_eco_1.log $(ROUTE_LOGS)/5_eco_2.log $(ROUTE_LOGS)/5_eco_3.log $(ROUTE_LOGS)/5_eco_4.log
 
 # FINAL VIEWS AND GDS
 # The layout, netlist, constraints, parasitics and abstract come from one
