@@ -17,7 +17,7 @@ signoff-early: $(BUILD)/pnr/place.def
 
 # The GDS brings every stage before it, from synthesis through the ECO.
 signoff: $(BUILD)/pnr/$(TOP).gds
-	CONFIG=$(CONFIG) BUILD=$(BUILD) TOP=$(TOP) bash scripts/signoff_all.sh
+	CONFIG=$(CONFIG) BUILD=$(BUILD) TOP=$(TOP) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh
 
 # CONTINUOUS INTEGRATION
 check:

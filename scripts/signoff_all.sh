@@ -39,8 +39,9 @@ make_part() {
 # SIGN-OFF
 # Only SIGNOFF PASS and SIGNOFF OPEN with exit 0 pass. A full run never ends
 # PARTIAL, and a last line that is no verdict at all is a failure.
+# SIGNOFF_ARGS passes the release bars or the record (--release --record).
 echo "START signoff"
-signoff run "$config" --out "$build/signoff/full" 2>&1 | tee "$logs/signoff.log"
+signoff run "$config" ${SIGNOFF_ARGS:-} --out "$build/signoff/full" 2>&1 | tee "$logs/signoff.log"
 status=${PIPESTATUS[0]}
 verdict=$(tail -n 1 "$logs/signoff.log")
 case "$verdict" in
