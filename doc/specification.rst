@@ -204,14 +204,17 @@ Below every gate and every free branch root the tree is built by our own
 script in at most three levels of clkbuf_16, because a level costs about
 0.45 ns at the slow corner:
 
-- leaf cells drive up to 32 sinks within 150 um,
+- leaf cells drive up to 20 sinks within 150 um,
 - middle cells drive up to six leaf cells within 500 um,
 - root cells stand beside the gate and drive up to three middle cells each,
   which shares the long wires from the gate among them.
 
 Sinks and cells are grouped by halving each set along its longer side until a
-group is small and close enough. A tree of up to 32 sinks is a single leaf
-cell at the gate, and one of up to six leaf cells has no middle level. The
+group is small and close enough. A tree of up to 20 sinks within 150 um is
+a single leaf cell at the gate, and one of up to six leaf cells has no middle
+level. Leaves of 32 sinks gave 155 to 180 ps of clock pin slew at tt, over
+the 150 ps limit, and single leaves over the SRAM clock pins of a wing gave
+370 ps. The
 trees are then brought together in two steps, both at the slow corner: delay
 cells right below each root until its latest sink comes within one cell of
 the latest sink of the block, then small delay cells in front of each leaf
@@ -310,8 +313,9 @@ block on the south edge and the serializers on the north.
   channel. The upper row is mirrored about x, so its read data faces south
   into the read channel and its write pins face a write channel on the north
   edge. The three channels share the ``1,240.32 - 190 - 2 x 397.5 = 255.3`` um
-  left, 85.1 um each. Each bank row's top edge stands 0.8 um above a
-  multiple of 6.9 um.
+  left. Each bank row's top edge stands 0.8 um above a multiple of 6.9 um,
+  which lowers both rows, so the channels are 78.6 um (south), 85.5 um
+  (read) and 91.2 um (north).
 - Centre column: ``4,950 - 2 x 1,679 = 1,592`` um wide above the group band.
   The join, prefix and crossbar take its south 800 um, the packer and frame
   builder its north 240 um, under the frame pins.
@@ -320,6 +324,28 @@ block on the south edge and the serializers on the north.
 - Power: met1 rails, met4 straps north to south, met5 straps east to west over
   the macros, block supply pins on met5. Signals and clocks route on met1 to
   met4.
+
+Every signal pin has a set place, so the neighbours can be laid out against
+it. The pin plan of the floorplan script gives each pin its edge and its
+place on the routing track grid, and the floorplan check holds the layout to
+it.
+
+========  =====  ================================================  ===========
+Edge      Layer  Order                                             Pitch
+========  =====  ================================================  ===========
+south     met2   link 0 to 23 west to east, each in its 1/24       4.14 um
+                 of the edge: link_valid, then link_word bits
+                 0 to 31 of that link
+south     met2   at the middle, west to east: scan_in 0 to 15      1.38 um
+                 scan_en, test_mode, clk_scan, clk_core on the
+                 track nearest the middle, rst_core_n,
+                 scan_out 0 to 15
+north     met2   frame_strobe, then frame_data bits 0 to 191       8.28 um
+                 centred on the middle
+west      met3   from 40.46 um, south to north: clk_ring           5.44 um
+                 rst_ring_n, ring_in_strobe, ring_in_data 0
+                 to 7, ring_out_strobe, ring_out_data 0 to 7
+========  =====  ================================================  ===========
 
 The cells and macros take about 3.36 mm2 (twelve banks at 0.191 mm2 and
 1.07 mm2 of placed cells), 54.7% of the 6.14 mm2 core.
