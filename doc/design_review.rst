@@ -190,3 +190,99 @@ Cases not reached by the review and left to the design: masking or unmasking
 a whole group mid-traffic, the shift mux switching between two running
 clocks, the ring tree in shift, chain balance, and SRAM timing at ss, where
 only a typical Liberty exists, so every SRAM timing figure is an estimate.
+
+Review of the clock trees and floorplan of the closure runs
+-----------------------------------------------------------
+
+The changes of runs 11 to 17 (pin plan, write staging fences, leaves of 20
+sinks, the ring feed in two stages, pad chains) were reviewed against the
+requirements alone, with the same rules. Figures marked as estimates rest
+on estimated wire lengths or on the typical SRAM Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Above the gates the trunk fixes about 2.5 ns at ss, so each tree has
+       2.0 ns. A clkbuf_16 costs 0.45 ns only up to about 0.12 pF (450 um
+       of met3), and the roots from the read channel to the group band or
+       across a wing drive 0.18 to 0.37 pF (0.51 to 0.70 ns, estimate). The
+       trees come to 1.5 to 1.8 ns before balancing, so the latest sink
+       lands near 4.3 ns, 4.5 ns with the 5% derate, before routing adds its
+       spread.
+     - high
+     - Not fixed: this is the structural cause of the insertion miss
+       (clock_targets). The proposed remedy, gates at the end of trunk
+       spurs beside their sinks so that their trees need two levels, is a
+       trunk change that was not made in this closure.
+     - own clock report, run 17
+   * - C2
+     - The balancing steps are two to three times the assumed values at a
+       clkbuf_16 input (clkbuf_8 0.35 ns against 0.2, clkbuf_2 0.26 to
+       0.33 ns against 0.12), so a leaf 0.16 ns early stays early or lands
+       past the latest. Pre-route spread stays near 0.3 ns, and routing
+       adds 0.3 to 0.4 ns.
+     - high
+     - Not fixed in this closure. The remedy is to take the step from the
+       Liberty at the actual load and to balance the last time on the
+       routed parasitics.
+     - own clock report, run 17 (skew)
+   * - C3
+     - The dout1 pins allow 0.0276 pF, about 117 um of met3, and the nearest
+       free site of an outer bank is in the centre column, 1,284 to 1,479 um
+       away. The half cycle of bank 0 leaves about -0.07 ns at 0.81 ns of
+       skew (estimate).
+     - high
+     - Capture registers fenced at the banks were tried in runs 11 and 12
+       and filled the read channel (finding C4). They stay free, and the
+       ECO buffers the read data: no SRAM read endpoint is among the
+       sign-off misses of run 17, and sign-off's electrical group checks
+       the dout1 load against the kit's Liberty.
+     - sign-off slack and electrical, run 17
+   * - C4
+     - The read channel carries about 205 nets at a wing's inner edge (192
+       read data bits, the read address and the trunk) against 113 met3
+       and about 130 met1 tracks, near 85% full wherever the capture
+       registers stand (estimate).
+     - high
+     - The capture registers stay free, so the read data leave the channel
+       at the bank rather than run it buffered; run 17 routed with 0
+       violations. Selecting per wing is an RTL change that the freeze
+       does not allow without a failing report.
+     - router DRC, run 17
+   * - C5
+     - The ring pins lie in the group band, whose west quarter is fe0's
+       fence, so the ring logic and the middle stage of its feed have no
+       region of their own.
+     - medium
+     - None: the fences hold only their group's cells and the ring logic
+       is placed beside them; sign-off placement passes.
+     - sign-off placement
+   * - C6
+     - Twenty sinks over a 150 x 150 um box need about 500 um of wire,
+       0.141 pF on a clkbuf_16, 0.159 ns at tt, over the 150 ps limit
+       (estimate).
+     - low
+     - Not fixed: leaves are bounded by count and span. The sign-off clocks
+       group reports every register clock pin at tt.
+     - sign-off clocks
+   * - C7
+     - The channels are 78.62, 85.50 and 91.20 um once the row tops are
+       floored to the 6.9 um grid, not 85.1 um each.
+     - low
+     - The figures of the floorplan section are corrected; the bank rows
+       stay where they routed.
+     - floorplan check
+   * - C8
+     - Nine of the 46 port 0 inputs sit on the bank's west edge, and the
+       read address pins are split between the read and write sides.
+     - low
+     - No change: the write fences that would have needed the wider span
+       were dropped after run 14.
+     - none

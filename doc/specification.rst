@@ -249,38 +249,40 @@ In shift the gates are opened by scan_en on their SCE pins.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The first estimate was taken from the slow Liberty. The right-hand column is
-the trunk and trees as built in run 9 (runs/): the parts from the flow's
-report on the clock-tree stage, the totals from our clock report on the
-routed and extracted layout, with the 5% derates.
+The budget below is the stage budget of the worst-insertion path at ss. The
+right-hand column is that path as built in run 17 (runs/), from the routed
+layout with its extraction at ss, nominal delays. Our clock report adds the
+5% late derate of the constraints, which gives the insertion figure.
 
 =================================  ===============  =====================
-Part at ss, 1.60 V, 100 C          First budget     As built (run 9)
+Stage at ss, 1.60 V, 100 C         Budget           As built (run 17)
 =================================  ===============  =====================
-clock port buffer and root mux     1.0 ns (with     0.70 ns
-                                   the north run)
-three trunk runs to the taps                        1.45 ns
-regional gate                      0.5 ns           0.36 ns
-below the gates                    at most 1.6 ns   2.0 to 2.7 ns
-insertion (limit 4.5 ns)           at most 4.4 ns   5.41 ns
-skew (limit 0.6 ns)                                 0.81 ns
-spread at the gates (limit 0.2)                     0.10 ns
+clock port buffer and root mux     0.5 ns           0.53 ns
+trunk to the farthest tap          1.2 ns           0.95 ns of trunk and
+                                                    0.59 ns of pad chain
+                                                    (branch east tap)
+regional gate                      0.35 ns          0.49 ns
+root, middle and leaf cells        1.3 ns           1.41 ns
+balance cells                      0.3 ns           0.67 ns
+insertion, derated (limit 4.5 ns)  4.0 ns           5.13 ns
+skew (limit 0.6 ns)                                 0.71 ns
+spread at the gates (limit 0.2)                     0.20 ns
 =================================  ===============  =====================
 
-At tt the same layout gives 2.93 ns of insertion, 0.43 ns of skew and
-0.06 ns of spread, and at ff 1.90, 0.29 and 0.04 ns. The gates see one
-arrival at every corner. Insertion at ss misses the limit, because a level
-of clkbuf_16 costs about 0.45 ns at the slow corner with a long wire, and
-three levels, the gate and the padding up to the latest tree come on top of
-2.15 ns of trunk. The latest trees are those of the bank write staging,
-whose registers the placer spreads between the packer and the banks. Skew
-meets the limit at tt and ff and misses it at ss after routing: the trees
-are balanced on the placement's wire estimates, and the routed mid-level
-wires spread the leaves by a further 0.3 ns.
+At tt the same layout gives 2.75 ns of insertion, 0.34 ns of skew and
+0.08 ns of spread, and at ff 1.78, 0.22 and 0.05 ns. Insertion and skew at
+ss miss the limits. The trunk stages meet their budget, and the path is lost
+below the gate: the root of the east bank-write tree drives 0.40 pF across
+the wing in 0.64 ns, and four balance cells, added for a leaf that was early
+on the placement's wire estimates, put it 0.2 ns past the other leaves once
+routed. A level of clkbuf_16 costs about 0.45 ns at ss only up to about
+0.12 pF. Meeting 4.5 ns needs the gates at the end of trunk spurs beside
+their sinks, so that their trees take two levels, and a last balancing pass
+on the routed parasitics. Neither is in this layout.
 
-The enable of a gate is launched at the leaf clock, about 4.0 ns, and checked
+The enable of a gate is launched at the leaf clock, about 4.9 ns, and checked
 at the gate's clock pin, about 2.3 ns, one period later. It keeps about
-``8.32 - 1.7 - 0.25`` less its own delay, near 5 ns.
+``8.32 - 2.6 - 0.25`` less its own delay, near 3.5 ns.
 
 clk_ring has a small tree of its own at the west end behind its own root mux,
 ``u_clk_mux_ring``. In test mode that mux takes the output of

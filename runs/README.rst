@@ -23,4 +23,16 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 8    (flow)    final        -0.290     -3.47     +0.300               0      platform LEFs, port buffers
 9    274065a   final        -0.241     -0.517    +0.399     6,842     0      trunk at its points
 9    274065a   sign-off     -0.293     -0.43     met                         not signed off
+11   (flow)    placement    -3.42      -523      +0.226     0                bank fences in open strips
+11   (flow)    route                                                         stopped at 212,937 DRC
+12   (flow)    placement    -2.37      -372      +0.188     10,716           fences only
+13   (flow)    clock tree   +0.242               +0.10 ff   21,005           insertion 4.82, skew 0.45
+13   (flow)    route                                                  529    stopped, not converging
+14   (flow)    placement    -1.99      -166      +0.319     1,297            write fences only
+14   (flow)    clock tree   +0.244               +0.10 ff   3,159            insertion 4.61, skew 0.44
+14   (flow)    ECO          -2.329     -19.6     +0.241               0      stopped
+15   (flow)    final        +0.040     0         +0.238     5,606     0      no fences; spread 0.257
+16   (flow)    final        -0.871     -3.22     +0.402     5,556     0      pad chains of run 9
+17   e39fda0   final        +0.041     0         +0.403     5,556     0      four ECO rounds, release
+17   e39fda0   sign-off     -0.190     -0.80     met                         groups, not signed off
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

@@ -65,8 +65,10 @@ make_part scan_shift scan_shift scan-shift SCAN_NETLIST="$build/pnr/$top.v"
 make_part reset_x "" reset-x RESET_X_NETLIST="$build/synth/$top.v"
 
 # HAND-OFF
+# Its parts run on past a failed one, so that a trunk report over its spread
+# limit still leaves the views and the pin tables.
 if make --no-print-directory -n handoff > "$logs/handoff.log" 2>&1; then
-  make_part handoff "" handoff
+  make_part handoff "" --keep-going handoff
 else
   record fail "FAIL  handoff (make -n handoff: $(tail -n 1 "$logs/handoff.log"))"
 fi
