@@ -35,4 +35,5 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 16   (flow)    final        -0.871     -3.22     +0.402     5,556     0      pad chains of run 9
 17   e39fda0   final        +0.041     0         +0.403     5,556     0      four ECO rounds, release
 17   e39fda0   sign-off     -0.190     -0.80     met                         groups, not signed off
+17   794fc6f   release      -0.190     -0.80     +0.061               1      clean checkout, SIGNOFF FAIL
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

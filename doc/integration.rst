@@ -1,0 +1,485 @@
+Cordelia-TCC integration notes
+==============================
+
+Cordelia-TCC is placed in the module ASIC as one flat hard block,
+``cordelia_tcc``, between the receiver block on its south edge and the
+serializers on its north edge, with the register ring entering and leaving on
+its west edge. Its logic runs on a regionally gated clk_core trunk, with a
+register ring on clk_ring and a scan mode on clk_scan.
+
+This is release 1.0, and the block is not signed off. Its measured figures
+are those of run 17 (flow of commit e39fda0, frozen RTL of commit d520880)
+and of its sign-off from a clean checkout. They stand in the tables of
+Figures and open items at the end, each beside the run that gave it.
+
+Outline
+-------
+
+The die is a rectangle with its origin at the south-west corner. Every
+coordinate below is in um from that corner.
+
+======================  ==========================================================
+Item                    Value
+======================  ==========================================================
+die                     (0, 0) to (4,970, 1,262)
+core                    (10.12, 10.88) to (4,959.72, 1,251.2), 4,949.6 x 1,240.32
+rows                    unithd site, tap cells every 14 um
+utilization target      54%, within 2%, of cells and macros on the core area
+macros                  twelve sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.5
+                        each (2.289 mm2 in all), in a west and an east wing of
+                        two rows of three
+signal layers           met1 to met4
+supply layers           met1 rails, met4 and met5 straps
+======================  ==========================================================
+
+The floorplan and its derivation are given in the specification (section
+Floorplan of the Cordelia-TCC specification). The measured areas are in
+Figures and open items.
+
+The abstract LEF is written with its obstructions widened to cover every layer
+that the block uses, so the chip routes nothing across the block.
+
+Pins
+----
+
+Every signal pin has a fixed place, set by the pin plan of the floorplan
+script, so that the receiver block, the serializers and the ring neighbours
+can be laid out against it. There are 1,042 signal pins: 829 on the south
+edge, 193 on the north edge and 20 on the west edge. The east edge has none.
+Each pin lies on the die boundary, centred on a routing track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 45 15 20
+
+   * - Edge
+     - Layer
+     - Order along the edge
+     - Pitch
+     - Place
+   * - south
+     - met2
+     - links 0 to 23 from west to east, each as link_valid[k], then
+       link_word[32k] to link_word[32k+31]
+     - 4.14 um (nine tracks)
+     - each link centred in its own 1/24 of the core width
+   * - south middle
+     - met2
+     - scan_in[0] to scan_in[15], scan_en, test_mode, clk_scan, clk_core,
+       rst_core_n, scan_out[0] to scan_out[15]
+     - 1.38 um (three tracks)
+     - clk_core on the met2 track nearest the middle of the core, in the gap
+       between links 11 and 12
+   * - north
+     - met2
+     - frame_strobe, then frame_data[0] to frame_data[191], west to east
+     - 8.28 um (eighteen tracks)
+     - centred on the middle of the core
+   * - west
+     - met3
+     - clk_ring, rst_ring_n, ring_in_strobe, ring_in_data[0] to [7],
+       ring_out_strobe, ring_out_data[0] to [7], south to north
+     - 5.44 um (eight tracks)
+     - from 40.46 um above the south edge
+
+The met2 pins are 0.14 um wide and 0.485 um deep on a track grid of 0.46 um
+from 0.23 um. The met3 pins are 0.8 um deep and 0.3 um wide on a track grid of
+0.68 um from 0.34 um. The plan puts the end pins of each group at these
+places:
+
+=================  =====  ====================
+Pin                Edge   Position (um)
+=================  =====  ====================
+link_valid[0]      south  x = 47.15
+link_word[31]      south  x = 179.63
+link_valid[23]     south  x = 4,790.21
+link_word[767]     south  x = 4,922.69
+scan_in[0]         south  x = 2,458.93
+clk_core           south  x = 2,485.15
+scan_out[15]       south  x = 2,508.61
+frame_strobe       north  x = 1,690.27
+frame_data[191]    north  x = 3,280.03
+clk_ring           west   y = 40.46
+ring_out_data[7]   west   y = 143.82
+=================  =====  ====================
+
+``make handoff`` writes the full tables into ``build/handoff/pins/``, one CSV
+file for each edge, read from the final DEF in order along the edge with each
+pin's layer, centre and direction. It checks every pin against the plan and
+fails on a pin that is missing, on another edge or away from its planned
+place.
+
+The layout of run 17 follows the plan: the floorplan check found all 1,042
+signal pins at their planned places.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, in one voltage domain. The cells'
+VPWR and VPB pins and the SRAMs' vccd1 pins are joined to VDD, and the cells'
+VGND and VNB pins and the SRAMs' vssd1 pins to VSS. There is no other supply.
+
+=====  ===========================  ==========  ==========  ===========
+Layer  Straps                       Width (um)  Pitch (um)  Offset (um)
+=====  ===========================  ==========  ==========  ===========
+met1   rails along the cell rows    0.48
+met4   north to south               1.6         55.2        27.6
+met5   east to west, to the die     1.6         27.6        13.8
+       boundary
+=====  ===========================  ==========  ==========  ===========
+
+The grid starts with a VDD strap. Vias join met1 to met4 and met4 to met5.
+Over each bank the met5 straps that cross it connect to the bank's own met4
+supply pins, within a 2 um halo. The met5 straps are the block's supply pins
+and reach its west and east edges, so the chip connects VDD and VSS to them
+on met5.
+
+The static IR drop stays within 3% per rail in run 17 (see Figures and open
+items). That drop is counted from the met5 pins, so the drop of the chip's
+grid up to the pins adds to it.
+
+Clocks
+------
+
+=========  ============  ======================  ==============================  ======
+Clock      Pin           Period                  Source                          Mode
+=========  ============  ======================  ==============================  ======
+clk_core   south middle  8.3167 ns (120.24 MHz)  chip PLL                        func
+clk_ring   west          100 ns (10 MHz)         ring clock, asynchronous to     func
+                                                 clk_core
+clk_scan   south middle  40 ns (25 MHz)          tester, only while test_mode    shift
+                                                 is 1
+=========  ============  ======================  ==============================  ======
+
+The constraints take a setup uncertainty of 0.25 ns on clk_core and clk_scan
+and 3.0 ns on clk_ring, and a hold uncertainty of 0.05 ns on each. Each clock
+pin drives a clkbuf_8 port buffer.
+
+Both trees start at a root mux. ``u_clk_mux_core`` passes clk_core, or
+clk_scan while test_mode is 1. ``u_clk_mux_ring`` passes clk_ring, or while
+test_mode is 1 the output of ``u_clk_mux_core``, so in shift both trees run on
+clk_scan and the ring flip-flops are balanced with the core leaves. The only
+paths between clk_core and clk_ring inside the block are the ring bridge and
+the reset synchronizers.
+
+From the root mux the clk_core trunk runs north to the centre of the die, then
+east and west in the read channel between the bank rows to branch points at
+1/4 and 3/4 of the width, and from each branch point to two front-end taps.
+Every trunk run has one clkbuf_16 at its start, so a tap is three buffers from
+the root mux, and every front-end tap is the same length of trunk from the
+centre. The centre and branch-point taps are padded with delay cells to the
+arrival of the front-end taps, so the seven regional gates see one arrival.
+
+==============  ================  ===================  =================================
+Tap             Place (of width)  Regional gate        Feeds
+==============  ================  ===================  =================================
+fe0 to fe3      1/8, 3/8, 5/8,    ``u_gate_fe0`` to    front-end groups 0 to 3
+                7/8               ``u_gate_fe3``
+centre          1/2               ``u_gate_cmp``       the crossbar, and the centre free
+                                                       branch through its local gates
+branch west     1/4               ``u_gate_bwr_west``  the west bank write staging, and
+                                                       the west free branch
+branch east     3/4               ``u_gate_bwr_east``  the east bank write staging, and
+                                                       the east free branch
+==============  ================  ===================  =================================
+
+Below every gate the tree is built in at most three levels of clkbuf_16, and
+all trees are brought to one leaf target. clk_ring has a small tree of its
+own at the west end. The specification describes both (section Clocks of the
+Cordelia-TCC specification).
+
+``make handoff`` writes the per-tap report of the trunk into
+``build/handoff/trunk_taps/``, one table for each corner from the routed
+layout and that corner's parasitics. It gives the arrival at the clock pin of
+each regional gate and of each local gate on the trunk, with the spread over
+the seven regional gates against its limit of 0.2 ns. In run 17 the arrival
+from the clk_core pin to each regional gate, with the 5% late derate, is:
+
+===========  ===============  ========  ========  ========
+Tap          Gate             ss (ns)   tt (ns)   ff (ns)
+===========  ===============  ========  ========  ========
+fe0          u_gate_fe0       2.345     1.273     0.825
+fe1          u_gate_fe1       2.369     1.285     0.833
+fe2          u_gate_fe2       2.269     1.239     0.802
+fe3          u_gate_fe3       2.234     1.220     0.791
+centre       u_gate_cmp       2.184     1.204     0.814
+branch west  u_gate_bwr_west  2.386     1.266     0.812
+branch east  u_gate_bwr_east  2.289     1.221     0.784
+spread       (limit 0.2)      0.202     0.081     0.049
+===========  ===============  ========  ========  ========
+
+The twenty local gates stand on the centre tap with ``u_gate_cmp`` and
+arrive within 5 ps of it. The spread at ss misses its limit by 2 ps: the west
+taps arrive about 0.1 ns after the east ones on the routed trunk.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, as minimum and maximum. It counts
+from the mean clock arrival at the block's own registers, not from the clock
+pin, so the block's insertion delay is not part of it. The chip's clock tree
+must therefore bring the registers of the receiver block, the serializers and
+the ring neighbours to the same arrival as the block's leaves, or take the
+difference from the budget. Every budget holds for a sky130_fd_sc_hd__buf_4
+driving each input and 10 fF on each port.
+
+Functional mode (test_mode and scan_en held at 0):
+
+=======================================  ========  ==============  ==============
+Ports                                    Clock     Input (ns)      Output (ns)
+=======================================  ========  ==============  ==============
+link_word[767:0], link_valid[23:0]       clk_core  0.0 to 3.3
+frame_data[191:0], frame_strobe          clk_core                  0.0 to 3.7
+ring_in_data[7:0], ring_in_strobe        clk_ring  0.0 to 45.0
+ring_out_data[7:0], ring_out_strobe      clk_ring                  0.0 to 45.0
+scan_in[14:0], scan_out[14:0]            clk_core  0.0 to 1.0      0.0 to 1.0
+scan_in[15], scan_out[15]                clk_ring  0.0 to 1.0      0.0 to 1.0
+=======================================  ========  ==============  ==============
+
+The scan budgets in functional mode are our own choice, which keeps the ports
+timed without an exception. scan_out carries no function in this mode.
+rst_core_n and rst_ring_n are asynchronous. Their paths to the reset
+synchronizers are bounded to one clk_core period (8.3167 ns) and have no hold
+check.
+
+Shift mode (test_mode and scan_en held at 1), all on clk_scan with a fifth of
+its period outside the block:
+
+==========================================================  ==============  ==============
+Ports                                                       Input (ns)      Output (ns)
+==========================================================  ==============  ==============
+scan_in[15:0], scan_out[15:0]                               0.0 to 8.0      0.0 to 8.0
+rst_core_n, rst_ring_n, link_word, link_valid, ring_in_*    0.0 to 8.0
+frame_data, frame_strobe, ring_out_*                                        0.0 to 8.0
+==========================================================  ==============  ==============
+
+test_mode and scan_en are held by case analysis in both modes and have no
+budget.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released synchronously to its own
+clock by two flip-flops. Each must last at least 300 ns (three clk_ring
+periods) with both clocks running. The interface document gives the full
+behaviour (section Resets of the Cordelia-TCC interface).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Reset
+     - Resets
+     - While low
+     - After release
+   * - rst_core_n
+     - all clk_core logic: registers to their reset values, the crossing
+       timer (unlocked), the buffer (empty), frame_strobe and frame_data to 0,
+       the core half of the ring bridge
+     - link words are ignored, frame_strobe is 0, a ring access to this block
+       reports failed, and the ring keeps forwarding packets
+     - link words are taken from the third clk_core edge, and frame_strobe
+       first rises within 18 clk_core edges; crossings are released once the
+       timer has locked again
+   * - rst_ring_n
+     - the ring logic: the 8-byte delay line (ring_out_strobe and
+       ring_out_data 0), packet framing, the ring half of the bridge; not the
+       configuration registers
+     - ring input is ignored
+     - packets whose byte 0 is sampled from the third clk_ring edge are
+       handled
+
+Either reset also resets the other half of the ring bridge, through a
+synchronizer in the other domain, and nothing else there. An access whose
+byte 4 arrives within 4 clk_ring cycles after either reset rises may report
+failed. While test_mode is 1 the reset synchronizers pass both reset ports
+straight through.
+
+Note that rst_core_n returns every register to its reset value, with all
+links unmasked and every threshold at 0, so slow control must write the
+configuration again after each core reset (see Regional gates and slow
+control).
+
+Scan
+----
+
+The block has sixteen scan chains, chain i from scan_in[i] to scan_out[i].
+Chains 0 to 14 hold clk_core flip-flops and chain 15 the clk_ring flip-flops.
+The chains are stitched by location within each region, with lock-up latches
+(sky130_fd_sc_hd__dlxtn_1) where a chain passes from one gated tree to
+another. ``make scan-shift`` lists every chain of the final netlist with its
+flip-flop and latch counts and whether it inverts.
+
+A test follows the rules of the specification (section Test of the
+Cordelia-TCC specification):
+
+- test_mode is set to 1 before the test and held there. It changes only
+  while clk_core, clk_ring and clk_scan are all stopped low.
+- With test_mode at 1, clk_scan clocks the clk_core and clk_ring trees and the
+  reset synchronizers pass the reset ports straight through.
+- scan_en at 1 selects the scan path of every flip-flop and opens every clock
+  gate on its SCE pin. It selects no clock, so changing scan_en between shift
+  and capture never switches a clock, and capture cycles (scan_en 0) run on
+  clk_scan like the shift.
+
+Neither mode times scan_en, which fans out to every flip-flop and gate. The
+tester must change it far enough ahead of the next clk_scan edge for its
+buffer tree to settle. We have no measured delay of that tree.
+
+Regional gates and slow control
+-------------------------------
+
+The clk_core trees start at the seven regional gates and at the local gates
+of the free branches. The block computes every enable from its own pipeline
+state, so slow control decides only which front-end groups run, through the
+registers of the interface document (section Registers of the Cordelia-TCC
+interface).
+
+============  ===============================================  ================================
+Region        Runs while                                       Stopped by
+============  ===============================================  ================================
+fe0 to fe3    any of the group's six links is unmasked, a      masking all six links of the
+              threshold write to the group is pending, or any  group
+              threshold read is pending
+cmp           a crossing has a survivor, for two edges         no write needed; it is stopped
+                                                               on crossings without survivors
+bwr           a packet is written, in both wings at once       masking all 24 links, or
+                                                               leaving the timer unlocked
+free          always, behind local gates on wide registers     cannot be stopped
+============  ===============================================  ================================
+
+The masks of the groups lie in MASK_LO (0x05) and MASK_HI (0x06), where a 1
+masks a link. The threshold registers of a group are listed beside them,
+because an access to them opens the group's clock.
+
+=====  ===========  ====================================  ====================
+Group  Links        Mask bits to set                      Threshold registers
+=====  ===========  ====================================  ====================
+fe0    0 to 5       MASK_LO [5:0] (0x003F)                0x40 to 0x4B
+fe1    6 to 11      MASK_LO [11:6] (0x0FC0)               0x4C to 0x57
+fe2    12 to 17     MASK_LO [15:12] (0xF000) and MASK_HI  0x58 to 0x63
+                    [1:0] (0x0003)
+fe3    18 to 23     MASK_HI [7:2] (0x00FC)                0x64 to 0x6F
+=====  ===========  ====================================  ====================
+
+The reset value of both mask registers is 0, so after every core reset all
+four groups run until the masks are written. A new mask holds from the third
+release after the write. A fully masked group releases nothing, its cells
+count as code 0 and its clock stays off.
+
+A threshold write to a stopped group opens its clock for the write, and a
+threshold read opens every stopped group for one cycle. Both close again
+afterwards, so slow control can read back and program a stopped group without
+waking it for longer.
+
+cmp needs no write. Masked links count as code 0, which never survives, and a
+threshold of 127 turns a cell off. bwr runs at every released crossing,
+because every crossing writes at least its two header words, so it stops only
+when nothing is released: with all 24 links masked (MASK_LO 0xFFFF and
+MASK_HI 0x00FF), or while the timer is unlocked (for example with REF_LINK
+above 23, which names no link).
+
+Hand-off views
+--------------
+
+``make handoff`` takes the final views of the built layout (it runs no layout
+stage itself and fails on a missing view) and writes them into
+``build/handoff/views/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - the merged layout with the standard cells and the SRAM macros
+   * - LEF
+     - the abstract, with its obstructions widened over every layer used
+   * - Liberty, ss, tt and ff
+     - timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+       from that corner's parasitics and the functional constraints; the
+       SRAM arcs inside them are estimates
+   * - netlist
+     - Verilog of the final layout without fill and tap cells, with the
+       antenna diodes and the scan chains
+   * - SPEF
+     - parasitics for each of the three corners (maximum, nominal and
+       minimum RC)
+   * - SDC
+     - the constraints of the func and shift modes, as written by the final
+       stage
+   * - FILES.txt
+     - the list of the files in the folder with their sizes and checksums
+
+The Liberty views model the functional mode only. Shift timing rests on the
+netlist, the SPEF and the shift SDC.
+
+The SRAM has a Liberty view for the typical corner only, which stands in at
+every corner. Every figure that rests on the banks is therefore an estimate:
+the SRAM read timing in the Liberty views and in the timing figures below,
+and the bank power of 5 mW each that the IR analysis takes.
+
+Figures and open items
+----------------------
+
+These are the figures of run 17 (flow of commit e39fda0, frozen RTL of commit
+d520880) and of its sign-off, run by ``make signoff`` from a clean checkout
+(runs/r09_release.rst).
+
+Layout and power:
+
+=======================================  =====================================  ======================
+Figure                                   Value                                  Run
+=======================================  =====================================  ======================
+die area                                 6.272 mm2 (limit 6.36 mm2)             floorplan
+core area                                6.139 mm2                              floorplan
+synthesized cells                        80,103                                 release sign-off
+cell area after the tree and the ECO     1.151 mm2                              release sign-off
+power, bench workload                    266.5 mW (estimate for the banks)      release sign-off
+static IR drop                           within 3% per rail, at 5 mW for each   release sign-off
+                                         bank (estimate)
+router DRC violations                    0                                      run 17
+=======================================  =====================================  ======================
+
+Timing on the extracted layout:
+
+=======================================  =====================================  ======================
+Figure                                   Value                                  Run
+=======================================  =====================================  ======================
+setup slack, func at ss                  -0.190 ns on 13 of 29,070 endpoints    release sign-off
+hold slack, worst                        +0.061 ns                              release sign-off
+hold, recovery and removal               met in both modes at ss, tt and ff     release sign-off
+shift setup                              met                                    release sign-off
+port skew                                met in both modes at every corner      release sign-off
+setup and hold in the flow, func at ss   +0.041 ns and +0.403 ns                run 17, final
+=======================================  =====================================  ======================
+
+Clock, from our clock report on the routed layout with each corner's
+extraction, with the 5% derates:
+
+=======================================  ==========  ==========  ==========  ==========
+Figure                                   Limit       ss          tt          ff
+=======================================  ==========  ==========  ==========  ==========
+clk_core insertion                       4.5 ns      5.129 ns    2.745 ns    1.777 ns
+clk_core skew                            0.6 ns      0.707 ns    0.338 ns    0.220 ns
+spread at the regional gates             0.2 ns      0.202 ns    0.081 ns    0.049 ns
+=======================================  ==========  ==========  ==========  ==========
+
+All three rows are from run 17. The stage budget of the latest path is given
+in the specification (section Insertion budget).
+
+What is open, each with its figure:
+
+- Setup at ss in func: -0.190 ns on 13 of 29,070 endpoints, from the link
+  tag of group 0 into the link error register and into the join's slot
+  registers (release sign-off).
+- Slew at ss: 14 clock pins over 0.75 ns, up to 1.024 ns, at the middle
+  cells of the east bank-write tree, whose root drives 0.40 pF across the
+  wing (release sign-off).
+- One npc.2 spacing error at (1985.44, 197.33), a hold buffer of the clock
+  stage against an and2_0 (release sign-off).
+- clk_core insertion of 5.129 ns against 4.5 ns, skew of 0.707 ns against
+  0.6 ns and gate spread of 0.202 ns against 0.2 ns at ss (run 17).
+- Setup after placement of -1.56 ns, and -1.73 ns after scan stitching,
+  against the placed target of -0.42 ns (run 17).
