@@ -128,95 +128,8 @@ foreach gate_name {u_gate_fe0 u_gate_fe1 u_gate_fe2 u_gate_fe3} {
   $gate_pin($gate_name) connect $tap_net($gate_name)
 }
 
-# PADDED TAPS
-# The centre and the branch points get chains of delay cells up to the
-# arrival at the front-end taps. Each chain drives its regional gate, the root
-# cell of its free branch and the local gates of its side, which are moved to
-# the tap, so that every gate of the block starts its tree at one arrival.
-set padded {
-  centre u_gate_cmp      centre_net
-  west   u_gate_bwr_west west_net
-  east   u_gate_bwr_east east_net
-}
-array set pad_x [list centre $middle west $branch_west east $branch_east]
-array set pad_stages [list centre $PAD_STAGES_CENTRE west $PAD_STAGES_BRANCH east $PAD_STAGES_BRANCH]
-array set pad_cells {}
 
-proc build_pad {side} {
-  global padded pad_x pad_stages pad_cells trunk_y PAD_CELL gate_pin free_root local_gates trunk_cells trunk_nets
-  foreach {name gate source} $padded {
-    if {$name eq $side} {
-      break
-    }
-  }
-  set net [set ::$source]
-  set first [llength $trunk_cells]
-  for {set stage 1} {$stage <= $pad_stages($side)} {incr stage} {
-    set net [trunk_cell $PAD_CELL pad_${side}_$stage $pad_x($side) $trunk_y $net]
-  }
-  set pad_cells($side) [lrange $trunk_cells $first end]
-  $gate_pin($gate) connect $net
-  [$free_root($side) findITerm A] connect $net
-  foreach iterm $local_gates($side) {
-    $iterm connect $net
-  }
-}
-
-proc remove_pad {side} {
-  global pad_cells gate_pin padded free_root local_gates trunk_cells trunk_nets
-  foreach {name gate source} $padded {
-    if {$name eq $side} {
-      break
-    }
-  }
-  $gate_pin($gate) disconnect
-  [$free_root($side) findITerm A] disconnect
-  foreach iterm $local_gates($side) {
-    $iterm disconnect
-  }
-  foreach inst $pad_cells($side) {
-    set net [[$inst findITerm X] getNet]
-    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
-    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-  set pad_cells($side) {}
-}
-
-# FREE BRANCH ROOTS AND LOCAL GATES
-proc root_cell {name x y sinks} {
-  global TRUNK_BUFFER trunk_cells
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $TRUNK_BUFFER] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  fix_on_row $inst $x $y
-  lappend trunk_cells $inst
-  foreach iterm $sinks {
-    $iterm connect $net
-  }
-  return $inst
-}
-
-array set free_net {}
-foreach side {west centre east} {
-  set free_root($side) [root_cell free_root_$side $pad_x($side) $trunk_y $free_sinks($side)]
-  set free_net($side) [output_net $free_root($side)]
-  foreach iterm $local_gates($side) {
-    fix_on_row [$iterm getInst] $pad_x($side) [expr {$trunk_y + 2.72}]
-  }
-  puts "free branch $side: [llength $free_sinks($side)] sinks, [llength $local_gates($side)] local gates at the tap"
-}
-foreach side {centre west east} {
-  build_pad $side
-}
-
-# PAD TUNING
-# Each chain is grown or cut by whole cells until its gate sees the mean
-# arrival of the front-end gates at the slow corner, then the spread is
-# reported at every corner.
+# ARRIVALS
 # Late arrival of the rising clk_core edge at a pin in one scene, or nothing.
 proc pin_arrival {pin scene} {
   sta::redirect_string_begin
@@ -232,17 +145,344 @@ proc arrival {iterm scene} {
   return [pin_arrival [sta::db_to_sta_pin $iterm] $scene]
 }
 
-proc gate_arrival {gate_name scene} {
-  global gate_pin
-  return [arrival $gate_pin($gate_name) $scene]
+proc mean_arrival {iterms scene} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set time [arrival $iterm $scene]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock arrival at [llength $iterms] pins"
+  }
+  return [expr {$sum / $count}]
 }
 
-proc front_end_mean {scene} {
-  set sum 0.0
-  foreach gate_name {u_gate_fe0 u_gate_fe1 u_gate_fe2 u_gate_fe3} {
-    set sum [expr {$sum + [gate_arrival $gate_name $scene]}]
+# GROUPING
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre_of_items {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
   }
-  return [expr {$sum / 4}]
+  set count [llength $items]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc halve {items limit span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  if {$count == 1 || ($count <= $limit && max($width, $height) <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set split [expr {max(1, (($groups / 2) * $count) / $groups)}]
+  return [concat [halve [lrange $sorted 0 [expr {$split - 1}]] $limit $span] [halve [lrange $sorted $split end] $limit $span]]
+}
+
+# Places one new cell at the middle of its loads and connects them to it.
+proc tree_cell {master name loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [centre_of_items $loads] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [concat [list [$inst findITerm A]] [centre_of $inst]]
+}
+
+proc clock_input {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
+  }
+  return $iterm
+}
+
+proc clock_output {inst} {
+  set iterm [$inst findITerm GCLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm X]
+  }
+  return $iterm
+}
+
+# FREE BRANCH ROOTS
+# Each side's free registers hang on a buffer that is cloned and placed like
+# a gate below.
+proc root_cell {name sinks} {
+  global TREE_CELL
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $TREE_CELL] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  return $inst
+}
+
+foreach side {west centre east} {
+  set free_root($side) [root_cell free_root_$side $free_sinks($side)]
+  puts "free branch $side: [llength $free_sinks($side)] sinks, [llength $local_gates($side)] local gates"
+}
+
+# GATE CLONES
+# Every gate of clk_core, and every free branch root, is cloned near its
+# sinks, and each clone drives a tree of two levels: root cells beside the
+# clone and leaf cells among the sinks. Leaf cells take up to
+# TREE_LEAF_FANOUT sinks within TREE_LEAF_SPAN, root cells up to
+# TREE_ROOT_FANOUT leaf cells within TREE_ROOT_SPAN, and a clone up to
+# CLONE_ROOTS root cells within CLONE_SPAN. A clkbuf_16 takes about 0.45 ns at
+# the slow corner only up to about 0.12 pF, which bounds the root's fanout and
+# span. A clone keeps every input of its gate but the clock, so each region
+# keeps one enable function.
+proc clone_cell {source name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [$source getMaster] $name]
+  set clock_pin [[clock_input $source] getMTerm]
+  foreach iterm [$source getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$iterm getMTerm] eq $clock_pin} {
+      continue
+    }
+    [$inst findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  return $inst
+}
+
+array set clones_of {}
+set all_clones {}
+# A sink stands at its pin, since an SRAM's centre is 200 um from its clock
+# pin and a leaf placed there was legalized 235 um away.
+proc sink_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [centre_of [$iterm getInst]] x y
+  }
+  return [list $iterm $x $y]
+}
+
+proc build_unit {source name} {
+  global TREE_CELL TREE_LEAF_FANOUT TREE_LEAF_SPAN TREE_ROOT_FANOUT TREE_ROOT_SPAN CLONE_ROOTS CLONE_SPAN
+  global clones_of all_clones
+  set block [ord::get_db_block]
+  set output [clock_output $source]
+  set source_net [$output getNet]
+  set sinks {}
+  foreach iterm [$source_net getITerms] {
+    if {$iterm ne $output} {
+      lappend sinks [sink_item $iterm]
+    }
+  }
+  set leaf_items {}
+  foreach group [halve $sinks $TREE_LEAF_FANOUT [ord::microns_to_dbu $TREE_LEAF_SPAN]] {
+    lappend leaf_items [concat [list $group] [centre_of_items $group]]
+  }
+  set root_items {}
+  foreach group [halve $leaf_items $TREE_ROOT_FANOUT [ord::microns_to_dbu $TREE_ROOT_SPAN]] {
+    lappend root_items [concat [list $group] [centre_of_items $group]]
+  }
+  set clone_groups [halve $root_items $CLONE_ROOTS [ord::microns_to_dbu $CLONE_SPAN]]
+
+  set clones {}
+  set leaf_count 0
+  set root_count 0
+  foreach clone_group $clone_groups {
+    if {![llength $clones]} {
+      set clone $source
+      set clone_net $source_net
+    } else {
+      set clone [clone_cell $source [$source getName]_clone_[llength $clones]]
+      set clone_net [odb::dbNet_create $block [$clone getName]_net]
+      $clone_net setSigType CLOCK
+      [clock_output $clone] connect $clone_net
+    }
+    set clone_leaves {}
+    foreach root_item $clone_group {
+      foreach leaf_item [lindex $root_item 0] {
+        lappend clone_leaves [lrange $leaf_item 1 2]
+      }
+    }
+    lassign [centre_of_items [lmap point $clone_leaves {concat [list {}] $point}]] clone_x clone_y
+    $clone setPlacementStatus PLACED
+    $clone setLocation $clone_x $clone_y
+    foreach root_item $clone_group {
+      set leaves {}
+      foreach leaf_item [lindex $root_item 0] {
+        lappend leaves [tree_cell $TREE_CELL ${name}_leaf_[incr leaf_count] [lindex $leaf_item 0]]
+      }
+      set root [tree_cell $TREE_CELL ${name}_root_[incr root_count] $leaves]
+      set root_inst [[lindex $root 0] getInst]
+      $root_inst setLocation $clone_x $clone_y
+      [lindex $root 0] connect $clone_net
+    }
+    lappend clones $clone
+  }
+  set clones_of([$source getName]) $clones
+  lappend all_clones {*}$clones
+  puts [format "tree %s below %s: %d sinks, %d leaf and %d root cells, %d clones" $name [$source getName] \
+    [llength $sinks] $leaf_count $root_count [llength $clones]]
+}
+
+set units {}
+foreach {gate_name fraction} $GATE_TAPS {
+  lappend units [$gate_pin($gate_name) getInst]
+}
+foreach side {west centre east} {
+  foreach iterm $local_gates($side) {
+    lappend units [$iterm getInst]
+  }
+  lappend units $free_root($side)
+}
+set tree_index 0
+foreach source $units {
+  build_unit $source clock_tree_[incr tree_index]
+}
+set regional_clones {}
+foreach {gate_name fraction} $GATE_TAPS {
+  lappend regional_clones {*}$clones_of([[$gate_pin($gate_name) getInst] getName])
+}
+
+# SPURS
+# Every clone hangs on the nearest of the seven taps, which stand every 1/8
+# of the width from 1/8 to 7/8, so that no spur runs more than about 620 um
+# along the die. Each tap drives its clones through spur buffers that stand
+# at the tap, one for up to SPUR_FANOUT clones within SPUR_SPAN, so that each
+# buffer drives its own wire out to its clones.
+array set tap_x [list \
+  fe0 [expr {$core_x0 + $core_width / 8.0}] fe1 [expr {$core_x0 + 3 * $core_width / 8.0}] \
+  fe2 [expr {$core_x0 + 5 * $core_width / 8.0}] fe3 [expr {$core_x0 + 7 * $core_width / 8.0}] \
+  centre $middle west $branch_west east $branch_east]
+array set tap_clones {fe0 {} fe1 {} fe2 {} fe3 {} centre {} west {} east {}}
+foreach clone $all_clones {
+  set clone_x [ord::dbu_to_microns [lindex [centre_of $clone] 0]]
+  set nearest fe0
+  foreach tap [array names tap_x] {
+    if {abs($tap_x($tap) - $clone_x) < abs($tap_x($nearest) - $clone_x)} {
+      set nearest $tap
+    }
+  }
+  lappend tap_clones($nearest) $clone
+}
+array set spurs_of {}
+set all_spurs {}
+foreach tap {fe0 fe1 fe2 fe3 centre west east} {
+  set items [lmap clone $tap_clones($tap) {concat [list [clock_input $clone]] [centre_of $clone]}]
+  set spurs_of($tap) {}
+  foreach group [halve $items $SPUR_FANOUT [ord::microns_to_dbu $SPUR_SPAN]] {
+    set spur [tree_cell $SPUR_BUFFER spur_${tap}_[expr {[llength $spurs_of($tap)] + 1}] $group]
+    set inst [[lindex $spur 0] getInst]
+    fix_on_row $inst $tap_x($tap) $trunk_y
+    lappend trunk_cells $inst
+    lappend trunk_nets [[$inst findITerm X] getNet]
+    lappend spurs_of($tap) $inst
+    lappend all_spurs $inst
+  }
+  puts "tap $tap: [llength $tap_clones($tap)] clones on [llength $spurs_of($tap)] spur buffers"
+}
+
+proc spur_clock_pins {spur} {
+  set pins {}
+  foreach iterm [[[$spur findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc tap_clock_pins {tap} {
+  global spurs_of
+  set pins {}
+  foreach spur $spurs_of($tap) {
+    lappend pins {*}[spur_clock_pins $spur]
+  }
+  return $pins
+}
+
+# PADDED TAPS
+# The centre and the branch points get chains of delay cells up to the
+# arrival of the front-end taps. At every tap, clkbuf_16 cells at the end of
+# the trunk or the chain drive the spur buffers, up to TAP_DRIVER_FANOUT
+# each.
+array set pad_source [list centre centre_net west west_net east east_net \
+  fe0 tap_net(u_gate_fe0) fe1 tap_net(u_gate_fe1) fe2 tap_net(u_gate_fe2) fe3 tap_net(u_gate_fe3)]
+array set pad_stages [list centre $PAD_STAGES_CENTRE west $PAD_STAGES_BRANCH east $PAD_STAGES_BRANCH \
+  fe0 0 fe1 0 fe2 0 fe3 0]
+array set pad_cells {}
+
+proc build_pad {side} {
+  global pad_source tap_x pad_stages pad_cells trunk_y PAD_CELL TAP_DRIVER TAP_DRIVER_FANOUT spurs_of trunk_cells
+  set net [set ::$pad_source($side)]
+  set first [llength $trunk_cells]
+  for {set stage 1} {$stage <= $pad_stages($side)} {incr stage} {
+    set net [trunk_cell $PAD_CELL pad_${side}_$stage $tap_x($side) $trunk_y $net]
+  }
+  set spurs $spurs_of($side)
+  set drivers [expr {max(1, ([llength $spurs] + $TAP_DRIVER_FANOUT - 1) / $TAP_DRIVER_FANOUT)}]
+  set share [expr {([llength $spurs] + $drivers - 1) / $drivers}]
+  for {set driver 0} {$driver < $drivers} {incr driver} {
+    set driver_net [trunk_cell $TAP_DRIVER tap_driver_${side}_[expr {$driver + 1}] $tap_x($side) $trunk_y $net]
+    foreach spur [lrange $spurs [expr {$driver * $share}] [expr {($driver + 1) * $share - 1}]] {
+      [$spur findITerm A] connect $driver_net
+    }
+  }
+  set pad_cells($side) [lrange $trunk_cells $first end]
+}
+
+proc remove_pad {side} {
+  global pad_cells spurs_of trunk_cells trunk_nets
+  foreach spur $spurs_of($side) {
+    [$spur findITerm A] disconnect
+  }
+  foreach inst $pad_cells($side) {
+    set net [[$inst findITerm X] getNet]
+    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set pad_cells($side) {}
+}
+
+foreach side {fe0 fe1 fe2 fe3 centre west east} {
+  build_pad $side
+}
+join_fences
+detailed_placement
+check_placement -verbose
+
+# PAD TUNING
+# Each chain is grown or cut by whole cells until the mean arrival at its
+# clones meets the mean at the front-end clones at the slow corner.
+proc front_end_mean {scene} {
+  set pins {}
+  foreach tap {fe0 fe1 fe2 fe3} {
+    lappend pins {*}[tap_clock_pins $tap]
+  }
+  return [mean_arrival $pins $scene]
 }
 
 set slow_scene [lindex $CLOCK_CORNERS 0]_[lindex $TIMING_MODES 0]
@@ -250,19 +490,12 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set target [front_end_mean $slow_scene]
   set changed 0
-  foreach {side gate source} $padded {
+  foreach side {centre west east} {
     set stages $pad_stages($side)
-    set gate_time [gate_arrival $gate $slow_scene]
-    set input_time [arrival [$free_root($side) findITerm A] $slow_scene]
-    if {$stages > 0} {
-      set input_time [arrival [[lindex $pad_cells($side) 0] findITerm A] $slow_scene]
-      set cell_delay [expr {max(0.02, ($gate_time - $input_time) / $stages)}]
-    } else {
-      set cell_delay $PAD_CELL_DELAY
-    }
-    set wanted [expr {max(0, int(round(($target - $input_time) / $cell_delay)))}]
-    puts [format "pad %s round %d: %d cells of %.3f ns, gate at %.3f ns, front-end gates at %.3f ns" \
-      $side $round $stages $cell_delay $gate_time $target]
+    set side_time [mean_arrival [tap_clock_pins $side] $slow_scene]
+    set wanted [expr {max(0, $stages + int(($target - $side_time) / $PAD_CELL_DELAY))}]
+    puts [format "pad %s round %d: %d cells, clones at %.3f ns, front-end clones at %.3f ns" \
+      $side $round $stages $side_time $target]
     if {$wanted != $stages} {
       remove_pad $side
       set pad_stages($side) $wanted
@@ -274,33 +507,231 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
-# PAD TRIM
-# The first cell of each chain takes the size that brings its gate nearest
-# the front-end gates, since a whole cell is a step of about 0.3 ns.
-estimate_parasitics -placement
-set target [front_end_mean $slow_scene]
-foreach {side gate source} $padded {
-  if {$pad_stages($side) == 0} {
-    continue
+
+# SPUR BALANCE
+# Every spur whose clones come early gets whole delay cells in front of its
+# buffer, at the tap, up to the latest spur of the block, which is set once
+# so that it cannot creep. A round adds or takes out cells by the measured
+# error. Then the cell next to the spur buffer, or the spur buffer where
+# there is none, takes the size that brings its clones nearest the target.
+# All spurs are sized in one pass a size, since they hardly load each other.
+array set spur_pads {}
+foreach spur $all_spurs {
+  set spur_pads([$spur getName]) {}
+}
+
+proc add_spur_pad {spur} {
+  global PAD_CELL spur_pads trunk_cells trunk_nets
+  set block [ord::get_db_block]
+  set input [$spur findITerm A]
+  set net [$input getNet]
+  set name [format "spur_pad_%d" [incr ::spur_pad_names]]
+  incr ::spur_pad_count
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $PAD_CELL] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $new_net
+  $input disconnect
+  $input connect $new_net
+  lassign [$spur getLocation] x y
+  fix_on_row $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+  lappend trunk_cells $inst
+  lappend trunk_nets $new_net
+  set spur_pads([$spur getName]) [concat [list $inst] $spur_pads([$spur getName])]
+}
+set ::spur_pad_count 0
+set ::spur_pad_names 0
+
+# Takes out the delay cell next to the spur buffer.
+proc remove_spur_pad {spur} {
+  global spur_pads trunk_cells trunk_nets
+  set pads $spur_pads([$spur getName])
+  set inst [lindex $pads 0]
+  set input [$spur findITerm A]
+  set net [$input getNet]
+  set upstream [[$inst findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+  set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set spur_pads([$spur getName]) [lrange $pads 1 end]
+  incr ::spur_pad_count -1
+}
+
+proc spur_times {scene} {
+  global all_spurs
+  set times {}
+  foreach spur $all_spurs {
+    lappend times [list $spur [mean_arrival [spur_clock_pins $spur] $scene]]
   }
-  set first [lindex $pad_cells($side) 0]
-  set best [[$first getMaster] getName]
-  set best_error [expr {abs([gate_arrival $gate $slow_scene] - $target)}]
-  foreach master $PAD_TRIM_CELLS {
-    $first swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set error [expr {abs([gate_arrival $gate $slow_scene] - $target)}]
-    if {$error < $best_error} {
-      set best $master
-      set best_error $error
+  return $times
+}
+
+estimate_parasitics -placement
+set times [spur_times $slow_scene]
+set spur_target [tcl::mathfunc::max {*}[lmap item $times {lindex $item 1}]]
+foreach item [lsort -real -decreasing -index 1 $times] {
+  lassign $item spur time
+  set reach 0
+  lassign [centre_of $spur] spur_x spur_y
+  foreach iterm [spur_clock_pins $spur] {
+    lassign [centre_of [$iterm getInst]] x y
+    set reach [expr {max($reach, abs($x - $spur_x) + abs($y - $spur_y))}]
+  }
+  puts [format "spur %s: %d clones up to %.0f um away, %.3f ns" [$spur getName] \
+    [llength [spur_clock_pins $spur]] [ord::dbu_to_microns $reach] $time]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach item $times {
+    lassign $item spur time
+    set stages [expr {int(round(($spur_target - $time) / $PAD_CELL_DELAY))}]
+    for {} {$stages > 0} {incr stages -1} {
+      add_spur_pad $spur
+      incr changed
+    }
+    for {} {$stages < 0 && [llength $spur_pads([$spur getName])]} {incr stages} {
+      remove_spur_pad $spur
+      incr changed
     }
   }
-  $first swapMaster [$db findMaster $best]
-  # A wider cell would overlap its fixed neighbour, so it takes the nearest
-  # free sites again.
-  lassign [$first getLocation] first_x first_y
-  fix_on_row $first [ord::dbu_to_microns $first_x] [ord::dbu_to_microns $first_y]
-  puts [format "pad %s: first cell %s, gate %.3f ns from the front-end gates" $side $best $best_error]
+  puts [format "spur balance round %d: target %.3f ns, %d delay cells added or taken out" $round $spur_target $changed]
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+  set times [spur_times $slow_scene]
+}
+
+# The delay cell next to the spur buffer, or the spur buffer itself, is
+# the trimmed cell.
+proc trimmed_cell {spur} {
+  global spur_pads
+  set pads $spur_pads([$spur getName])
+  return [expr {[llength $pads] ? [lindex $pads 0] : $spur}]
+}
+
+set target $spur_target
+array set best_master {}
+array set best_error {}
+proc trim_spurs {kind masters} {
+  global all_spurs best_master best_error target slow_scene db
+  foreach spur $all_spurs {
+    set cell [expr {$kind eq "pad" ? [trimmed_cell $spur] : $spur}]
+    set best_master([$spur getName]) [[$cell getMaster] getName]
+    set best_error([$spur getName]) [expr {abs($target - [mean_arrival [spur_clock_pins $spur] $slow_scene])}]
+  }
+  foreach master $masters {
+    set trial {}
+    foreach spur $all_spurs {
+      set cell [expr {$kind eq "pad" ? [trimmed_cell $spur] : $spur}]
+      if {$cell ne $spur || $kind eq "spur"} {
+        $cell swapMaster [$db findMaster $master]
+        lappend trial $spur
+      }
+    }
+    if {![llength $trial]} {
+      continue
+    }
+    estimate_parasitics -placement
+    foreach spur $trial {
+      set error [expr {abs($target - [mean_arrival [spur_clock_pins $spur] $slow_scene])}]
+      if {$error < $best_error([$spur getName])} {
+        set best_master([$spur getName]) $master
+        set best_error([$spur getName]) $error
+      }
+    }
+  }
+  foreach spur $all_spurs {
+    set cell [expr {$kind eq "pad" ? [trimmed_cell $spur] : $spur}]
+    $cell swapMaster [$db findMaster $best_master([$spur getName])]
+  }
+  estimate_parasitics -placement
+}
+trim_spurs pad $PAD_TRIM_CELLS
+trim_spurs spur $SPUR_TRIM_CELLS
+
+# A spur still off by more than SPUR_TOLERANCE tries one delay cell more
+# (if early) or one less (if late), trimmed the same way, and keeps the
+# change only where it comes nearer the target.
+estimate_parasitics -placement
+set retry {}
+foreach spur $all_spurs {
+  set error [expr {[mean_arrival [spur_clock_pins $spur] $slow_scene] - $target}]
+  set best_error([$spur getName]) [expr {abs($error)}]
+  if {$error < -$SPUR_TOLERANCE} {
+    add_spur_pad $spur
+    lappend retry [list $spur add]
+  } elseif {$error > $SPUR_TOLERANCE && [llength $spur_pads([$spur getName])]} {
+    set kept([$spur getName]) [[[trimmed_cell $spur] getMaster] getName]
+    remove_spur_pad $spur
+    lappend retry [list $spur remove]
+  }
+}
+array set retry_master {}
+array set retry_error {}
+foreach item $retry {
+  set retry_error([[lindex $item 0] getName]) 1e9
+}
+foreach master $PAD_TRIM_CELLS {
+  if {![llength $retry]} {
+    break
+  }
+  foreach item $retry {
+    set cell [trimmed_cell [lindex $item 0]]
+    if {$cell ne [lindex $item 0]} {
+      $cell swapMaster [$db findMaster $master]
+    }
+  }
+  estimate_parasitics -placement
+  foreach item $retry {
+    set spur [lindex $item 0]
+    set error [expr {abs([mean_arrival [spur_clock_pins $spur] $slow_scene] - $target)}]
+    if {$error < $retry_error([$spur getName])} {
+      set retry_master([$spur getName]) $master
+      set retry_error([$spur getName]) $error
+    }
+  }
+}
+set retried 0
+foreach item $retry {
+  lassign $item spur change
+  set name [$spur getName]
+  if {$retry_error($name) < $best_error($name)} {
+    if {[trimmed_cell $spur] ne $spur} {
+      [trimmed_cell $spur] swapMaster [$db findMaster $retry_master($name)]
+    }
+    incr retried
+  } elseif {$change eq "add"} {
+    remove_spur_pad $spur
+  } else {
+    add_spur_pad $spur
+    [trimmed_cell $spur] swapMaster [$db findMaster $kept($name)]
+  }
+}
+puts "spur balance: [llength $retry] spurs tried one delay cell more or less, $retried kept it"
+
+# A wider cell would overlap its fixed neighbour, so every trimmed cell takes
+# the nearest free sites again.
+foreach spur $all_spurs {
+  set cell [trimmed_cell $spur]
+  lassign [$cell getLocation] cell_x cell_y
+  fix_on_row $cell [ord::dbu_to_microns $cell_x] [ord::dbu_to_microns $cell_y]
+}
+estimate_parasitics -placement
+set times [spur_times $slow_scene]
+set spread [expr {[tcl::mathfunc::max {*}[lmap item $times {lindex $item 1}]] - [tcl::mathfunc::min {*}[lmap item $times {lindex $item 1}]]}]
+puts [format "spur balance: %d spurs, %d delay cells, spread %.3f ns at the slow corner" \
+  [llength $all_spurs] $::spur_pad_count $spread]
+foreach item [lsort -real -index 1 $times] {
+  lassign $item spur time
+  if {abs($time - $target) > 0.05} {
+    puts [format "spur %s off by %+.3f ns: %d delay cells, trimmed cell %s" [$spur getName] [expr {$time - $target}] \
+      [llength $spur_pads([$spur getName])] [[[trimmed_cell $spur] getMaster] getName]]
+  }
 }
 
 # RING CLOCK
@@ -353,118 +784,26 @@ if {$ring_feed_net ne "NULL"} {
   puts "WARNING: the scan input of the ring clock mux is not the core root clock, so the ring is not padded"
 }
 
-# CLOCK TREES
-# Below every clock gate and free branch root of clk_core, and below the ring
-# mux, the tree is built here in three levels: leaf cells each drive up to
-# TREE_LEAF_FANOUT sinks, middle cells up to TREE_MID_FANOUT leaf cells, each
-# within its span, and root cells beside the gate up to TREE_ROOT_FANOUT
-# middle cells. Sinks and cells are grouped by halving the set along its
-# longer side, until each group is small and close enough. A level costs
-# about 0.45 ns at the slow corner, and the tree builder's own trees of seven
-# to eleven levels of two-way branches ended up to 3.7 ns below their gates.
-# Root cells stand at the gate, so that the long wires to the middle cells are
-# shared out among them.
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc halve {items limit span} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [llength $items]
-  if {$count == 1 || ($count <= $limit && max($width, $height) <= $span)} {
-    return [list $items]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
-  set split [expr {max(1, (($groups / 2) * $count) / $groups)}]
-  return [concat [halve [lrange $sorted 0 [expr {$split - 1}]] $limit $span] [halve [lrange $sorted $split end] $limit $span]]
-}
-
-# Places one new cell at the middle of its loads and connects them to it.
-proc tree_cell {master name loads} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  set x 0
-  set y 0
-  foreach load $loads {
-    lassign $load iterm load_x load_y
-    $iterm disconnect
-    $iterm connect $net
-    incr x $load_x
-    incr y $load_y
-  }
-  set count [llength $loads]
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $inst setPlacementStatus PLACED
-  return [concat [list [$inst findITerm A]] [centre_of $inst]]
-}
-
-proc build_tree {net name} {
-  global TREE_CELL TREE_LEAF_FANOUT TREE_LEAF_SPAN TREE_MID_FANOUT TREE_MID_SPAN TREE_ROOT_FANOUT
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks [concat [list $iterm] [centre_of [$iterm getInst]]]
-    } else {
-      set driver [$iterm getInst]
-    }
-  }
-  lassign [$driver getLocation] driver_x driver_y
-
-  # A small tree drops the levels that it does not need: up to
-  # TREE_LEAF_FANOUT sinks hang on one leaf cell beside the gate, and up to
-  # TREE_MID_FANOUT leaf cells on the root cells.
-  set leaves {}
-  set middles {}
-  set roots {}
-  if {[llength [halve $sinks $TREE_LEAF_FANOUT [ord::microns_to_dbu $TREE_LEAF_SPAN]]] == 1} {
-    set groups [list $sinks]
-    set root_name ${name}_leaf
-  } else {
-    foreach group [halve $sinks $TREE_LEAF_FANOUT [ord::microns_to_dbu $TREE_LEAF_SPAN]] {
-      lappend leaves [tree_cell $TREE_CELL ${name}_leaf_[expr {[llength $leaves] + 1}] $group]
-    }
-    set middles $leaves
-    if {[llength $leaves] > $TREE_MID_FANOUT} {
-      set middles {}
-      foreach group [halve $leaves $TREE_MID_FANOUT [ord::microns_to_dbu $TREE_MID_SPAN]] {
-        lappend middles [tree_cell $TREE_CELL ${name}_mid_[expr {[llength $middles] + 1}] $group]
-      }
-    }
-    set groups [halve $middles $TREE_ROOT_FANOUT [ord::microns_to_dbu 1e5]]
-    set root_name ${name}_root
-  }
-  foreach group $groups {
-    set root [tree_cell $TREE_CELL ${root_name}_[expr {[llength $roots] + 1}] $group]
-    [[lindex $root 0] getInst] setLocation $driver_x $driver_y
-    [lindex $root 0] connect $net
-    lappend roots $root
-  }
-  puts [format "tree %s: %d sinks, %d leaf, %d middle and %d root cells" $name [llength $sinks] \
-    [llength $leaves] [expr {$middles eq $leaves ? 0 : [llength $middles]}] [llength $roots]]
-}
-
-set tree_roots {}
-foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    lappend tree_roots $inst
+# RING TREE
+# The ring's registers take the same two levels below the ring mux.
+set ring_sinks {}
+foreach iterm [$ring_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend ring_sinks [concat [list $iterm] [centre_of [$iterm getInst]]]
   }
 }
-foreach side {west centre east} {
-  lappend tree_roots $free_root($side)
+set ring_leaves {}
+foreach group [halve $ring_sinks $TREE_LEAF_FANOUT [ord::microns_to_dbu $TREE_LEAF_SPAN]] {
+  lappend ring_leaves [tree_cell $TREE_CELL ring_tree_leaf_[expr {[llength $ring_leaves] + 1}] $group]
 }
-set tree_index 0
-foreach root $tree_roots {
-  build_tree [output_net $root] clock_tree_[incr tree_index]
+set ring_roots 0
+lassign [$ring_mux getLocation] ring_mux_x ring_mux_y
+foreach group [halve $ring_leaves $TREE_ROOT_FANOUT [ord::microns_to_dbu $TREE_ROOT_SPAN]] {
+  set root [tree_cell $TREE_CELL ring_tree_root_[incr ring_roots] $group]
+  [[lindex $root 0] getInst] setLocation $ring_mux_x $ring_mux_y
+  [lindex $root 0] connect $ring_net
 }
-build_tree $ring_net ring_tree
+puts "tree ring_tree: [llength $ring_sinks] sinks, [llength $ring_leaves] leaf and $ring_roots root cells"
 join_fences
 detailed_placement
 check_placement -verbose
@@ -555,7 +894,15 @@ proc pad_root {root stages} {
 }
 set ::leaf_pad_count 0
 
-set core_roots [lsearch -all -inline -not -exact $tree_roots $ring_mux]
+# A few late trees or leaves do not set the target for the rest, so that
+# they cannot pull the whole block's insertion up. They stay as late as they
+# are and show in the skew.
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($fraction * [llength $sorted])))}]]
+}
+
+set core_roots $all_clones
 for {set round 0} {$round < $LEAF_TARGET_ROUNDS} {incr round} {
   estimate_parasitics -placement
   set windows {}
@@ -563,7 +910,7 @@ for {set round 0} {$round < $LEAF_TARGET_ROUNDS} {incr round} {
     lassign [tree_window [output_net $root] $slow_scene] earliest latest
     lappend windows [list $latest $root $earliest $latest]
   }
-  set target [lindex [lsort -real -index 0 $windows] end 0]
+  set target [quantile [lmap window $windows {lindex $window 0}] $LEAF_TARGET_QUANTILE]
   set added 0
   foreach window $windows {
     lassign $window latest root earliest latest
@@ -638,7 +985,7 @@ for {set round 0} {$round < $LEAF_BALANCE_ROUNDS} {incr round} {
     lappend windows [list [expr {($earliest + $latest) / 2.0}] $leaf]
   }
   if {$round == 0} {
-    set target [expr {[lindex [lsort -real -index 0 $windows] end 0] - $LEAF_BALANCE_SLACK}]
+    set target [expr {[quantile [lmap window $windows {lindex $window 0}] $LEAF_TARGET_QUANTILE] - $LEAF_BALANCE_SLACK}]
     foreach window [lrange [lsort -real -decreasing -index 0 $windows] 0 7] {
       puts [format "latest leaf cells: %s at %.3f ns" [[lindex $window 1] getName] [lindex $window 0]]
     }
@@ -729,8 +1076,7 @@ proc report_clock_figures {stage corners gates} {
 
 # CLOCK FIGURES BEFORE REPAIR
 estimate_parasitics -placement
-report_clock_figures cts_tree $CLOCK_CORNERS [list $gate_pin(u_gate_fe0) $gate_pin(u_gate_fe1) \
-  $gate_pin(u_gate_fe2) $gate_pin(u_gate_fe3) $gate_pin(u_gate_cmp) $gate_pin(u_gate_bwr_west) $gate_pin(u_gate_bwr_east)]
+report_clock_figures cts_tree $CLOCK_CORNERS [lmap clone $regional_clones {clock_input $clone}]
 
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that the port
@@ -738,16 +1084,30 @@ report_clock_figures cts_tree $CLOCK_CORNERS [list $gate_pin(u_gate_fe0) $gate_p
 set ::clock_tree_built 1
 read_mode_constraints $TIMING_MODES
 estimate_parasitics -placement
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design -case_ports
 repair_timing -setup -hold -setup_margin $CTS_SETUP_MARGIN -hold_margin $CTS_HOLD_MARGIN
+
+# New cells keep a site free on each side, as in the eco: a hold buffer of
+# this stage, legalized against an and2_0, broke the implant spacing (npc.2)
+# in run 17.
+set added [lmap inst [$block getInsts] {
+  expr {[dict exists $before_repair [$inst getName]] ? [continue] : [$inst getName]}
+}]
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
+puts "repair: [llength $added] new cells padded"
 join_fences
 detailed_placement
 check_placement -verbose
 
 # FIGURES
 estimate_parasitics -placement
-report_clock_figures cts $CLOCK_CORNERS [list $gate_pin(u_gate_fe0) $gate_pin(u_gate_fe1) \
-  $gate_pin(u_gate_fe2) $gate_pin(u_gate_fe3) $gate_pin(u_gate_cmp) $gate_pin(u_gate_bwr_west) $gate_pin(u_gate_bwr_east)]
+report_clock_figures cts $CLOCK_CORNERS [lmap clone $regional_clones {clock_input $clone}]
 report_stage_timing cts
 report_design_area
 

@@ -202,10 +202,12 @@ set TRUNK_NORTH_STAGES 1
 set TRUNK_BRANCH_STAGES 1
 set TRUNK_TAP_STAGES 1
 set PAD_CELL sky130_fd_sc_hd__clkbuf_4
-set PAD_CELL_DELAY 0.15
+set PAD_CELL_DELAY 0.21
 set PAD_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set PAD_STAGES_CENTRE 6
-set PAD_STAGES_BRANCH 3
+set PAD_STAGES_CENTRE 4
+set PAD_STAGES_BRANCH 1
+set TAP_DRIVER sky130_fd_sc_hd__clkbuf_16
+set TAP_DRIVER_FANOUT 10
 set RING_PAD_STAGES 8
 # The ring's shift clock runs 700 um south beside the west banks, which in
 # one met4 piece broke the antenna ratio, so it has two stages.
@@ -220,9 +222,20 @@ set TREE_CELL sky130_fd_sc_hd__clkbuf_16
 # a leaf takes 20 sinks within 150 um.
 set TREE_LEAF_FANOUT 20
 set TREE_LEAF_SPAN 150
-set TREE_MID_FANOUT 6
-set TREE_MID_SPAN 500
-set TREE_ROOT_FANOUT 3
+# A root cell drives its leaf cells from beside its gate. Six leaf inputs
+# (45 fF) and the wire out to a group 250 um across come to about 0.12 pF,
+# which a clkbuf_16 drives in about 0.45 ns at the slow corner.
+set TREE_ROOT_FANOUT 6
+set TREE_ROOT_SPAN 250
+# One root a clone, beside it, so that the gate drives a single short load.
+set CLONE_ROOTS 1
+set CLONE_SPAN 250
+# Spur buffers stand at the tap, each driving the wire out to a few clones.
+set SPUR_BUFFER sky130_fd_sc_hd__clkbuf_16
+set SPUR_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set SPUR_FANOUT 3
+set SPUR_SPAN 400
+set SPUR_TOLERANCE 0.05
 # Sign-off holds register clock pins to 150 ps at the typical corner; the
 # tree is built at the slow corner, where edges are about 1.6 times slower.
 set CTS_MAX_SINK_SLEW 0.22
@@ -231,6 +244,7 @@ set CTS_MAX_SINK_SLEW 0.22
 set LEAF_PAD_CELL sky130_fd_sc_hd__clkbuf_8
 set LEAF_PAD_DELAY 0.2
 set LEAF_TARGET_ROUNDS 3
+set LEAF_TARGET_QUANTILE 0.9
 # Leaf cells of a tree are then brought to the latest leaf of the block by
 # smaller cells, each about 0.12 ns at the slow corner.
 set LEAF_BALANCE_CELL sky130_fd_sc_hd__clkbuf_2
