@@ -14,18 +14,15 @@ set_wire_values
 
 # PARASITICS
 # The slow scenes take the routed wires at maximum RC and the fast ones at
-# minimum RC, as sign-off reads them.
-set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-proc extract_corners {} {
-  global RC_RULES_DIR RESULTS_DIR
-  foreach {name rules} [list max $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre min $RC_RULES_DIR/rules.openrcx.sky130A.min.calibre] {
-    define_process_corner -ext_model_index 0 $name
-    extract_parasitics -ext_model_file $rules
-    write_spef $RESULTS_DIR/eco_$name.spef
-    read_spef -name $name $RESULTS_DIR/eco_$name.spef
+# minimum RC, as sign-off reads them. flow/extract.tcl writes both from the
+# DEF of the layout that this round starts from.
+foreach name {max min} {
+  set spef $RESULTS_DIR/eco_$name.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $RESULTS_DIR/$eco_from.def]} {
+    error "$spef is missing or older than $eco_from.def"
   }
+  read_spef -name $name $spef
 }
-extract_corners
 
 # CONSTRAINTS
 set ::clock_tree_built 1

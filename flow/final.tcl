@@ -1,15 +1,14 @@
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count 8
+set_thread_count $NUM_CORES
 file mkdir $REPORTS_DIR
 
 # CORNERS
-# Name, cell Liberty and extraction rules of each corner. The SRAM has a
-# typical view only, which stands in at all three.
-set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# Cell Liberty of each corner. The SRAM has a typical view only, which stands
+# in at all three.
 set CORNERS [dict create \
-  ss_100C_1v60 [list $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre] \
-  tt_025C_1v80 [list $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $RC_RULES_DIR/rules.openrcx.sky130A.nom.calibre] \
-  ff_n40C_1v95 [list $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $RC_RULES_DIR/rules.openrcx.sky130A.min.calibre]]
+  ss_100C_1v60 $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  tt_025C_1v80 $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  ff_n40C_1v95 $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set FINAL_BASE $RESULTS_DIR/$DESIGN_NAME
 
 # TIMING VIEW OF ONE CORNER
@@ -23,7 +22,7 @@ if {$view_corner ne ""} {
     error "unknown corner $view_corner"
   }
   set corner $view_corner
-  set cell_lib [lindex [dict get $CORNERS $corner] 0]
+  set cell_lib [dict get $CORNERS $corner]
   read_lef $TECH_LEF
   read_lef $SC_LEF
   foreach lef $ADDITIONAL_LEFS {
@@ -86,11 +85,13 @@ set_mode [lindex $modes 0]
 set_wire_values
 
 # PARASITICS BY CORNER
-dict for {corner files} $CORNERS {
-  lassign $files cell_lib rules
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rules
-  write_spef $FINAL_BASE.$corner.spef
+# flow/extract.tcl writes each corner's SPEF from 5_eco.def before this
+# session. Fill adds no signal metal, so that extraction is the final one.
+dict for {corner cell_lib} $CORNERS {
+  set spef $FINAL_BASE.$corner.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $RESULTS_DIR/5_eco.def]} {
+    error "$spef is missing or older than 5_eco.def"
+  }
 }
 
 # TIMING AT SS

@@ -255,6 +255,19 @@ set ECO_HOLD_MARGIN 0.05
 set ECO_BUFFER_BOUND 1.2
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
+# EXTRACTION
+# The ECO rounds and the final views read parasitics that flow/extract.tcl
+# writes in an OpenROAD session, with sign-off's extractor and the kit's cut
+# resistances. The router's own extraction read the long clock trunk nets of
+# run 17 10 to 20% lighter, and its setup slack 0.23 ns better than sign-off's.
+set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set RC_RULES [dict create \
+  max $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre \
+  nom $RC_RULES_DIR/rules.openrcx.sky130A.nom.calibre \
+  min $RC_RULES_DIR/rules.openrcx.sky130A.min.calibre]
+set CORNER_RC [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+set KIT_TECH_LEF $PDK_DIR/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
 # TIMING
 set SDC_FILES [list \
   func  [setting_from_env FUNC_SDC $FLOW_ROOT/constraints/func.sdc] \
@@ -448,6 +461,35 @@ proc read_libraries {{corners ss}} {
   }
   foreach lib $ADDITIONAL_LIBS {
     read_liberty $lib
+  }
+}
+
+# The platform's technology LEF gives every cut layer 0 ohms, so each takes
+# the RESISTANCE of the kit's own technology LEF, as sign-off does.
+proc set_kit_cut_resistance {} {
+  global KIT_TECH_LEF
+  set channel [open $KIT_TECH_LEF]
+  set layer ""
+  set ohms [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value] && $layer ne ""} {
+      dict set ohms $layer $value
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $channel
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "CUT"} {
+      continue
+    }
+    if {![dict exists $ohms [$layer getName]]} {
+      error "no resistance for cut layer [$layer getName] in $KIT_TECH_LEF"
+    }
+    $layer setResistance [dict get $ohms [$layer getName]]
+    puts "cut [$layer getName]: [dict get $ohms [$layer getName]] ohms"
   }
 }
 

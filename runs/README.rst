@@ -36,4 +36,5 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 17   e39fda0   final        +0.041     0         +0.403     5,556     0      four ECO rounds, release
 17   e39fda0   sign-off     -0.190     -0.80     met                         groups, not signed off
 17   794fc6f   release      -0.190     -0.80     +0.061               1      clean checkout, SIGNOFF FAIL
+17   (flow)    final        -0.190     -0.803    +0.331                      re-timed on sign-off's extraction
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
