@@ -14,8 +14,18 @@ ROUTE_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTE_MODES    := func shift
 
 ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/4_cts.odb
-ECO_INPUTS   := flow/settings.tcl flow/eco.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
-FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_eco.odb
+ECO_INPUTS   := flow/settings.tcl flow/eco.tcl flow/extract.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/extract.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_eco.odb
+
+# EXTRACTION
+# laypnr's own extraction read the clock trunk nets of run 17 10 to 20% lighter
+# than sign-off's OpenRCX, and setup 0.23 ns better (runs/r12_flow_signoff_gap.rst).
+# The ECO rounds and the final views therefore read parasitics that OpenROAD
+# extracts from each layout's DEF, one single-threaded session a corner, the
+# corners side by side.
+EXTRACT_TOOL := openroad
+ECO_SPEF      = max=$(abspath $(PNR_DIR))/eco_max.spef min=$(abspath $(PNR_DIR))/eco_min.spef
+FINAL_SPEF    = $(foreach corner,$(ROUTE_CORNERS),$(corner)=$(abspath $(PNR_DIR))/$(TOP).$(corner).spef)
 
 # GDS MERGE
 SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -55,6 +65,24 @@ define route_session
 	fi
 endef
 
+# Extracts the DEF of stage $(1) at each RC=SPEF pair of $(3) in sessions that
+# run side by side, and logs them as $(2)_RC.
+define route_extract
+	@mkdir -p $(ROUTE_LOGS)
+	@start=$$(date +%s); pids=""; \
+	for pair in $(3); do \
+	  EXTRACT_DEF=$(abspath $(PNR_DIR))/$(1).def EXTRACT_RC=$${pair%%=*} EXTRACT_SPEF=$${pair#*=} \
+	    $(EXTRACT_TOOL) -no_init -threads 1 -exit flow/extract.tcl > $(ROUTE_LOGS)/$(2)_$${pair%%=*}.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then \
+	  for pair in $(3); do rm -f $${pair#*=}; done; \
+	  echo "$(2) failed, last lines of its logs:"; tail -n 5 $(ROUTE_LOGS)/$(2)_*.log; exit 1; \
+	fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/$(2).time
+endef
+
 $(ROUTE_SUMS)/route.sum: pnr-force $(PNR_DIR)/4_cts.odb $(ROUTE_VIEWS)
 	$(call route_checksum,$(ROUTE_INPUTS))
 
@@ -73,9 +101,13 @@ $(PNR_DIR)/5_route.odb: $(ROUTE_SUMS)/route.sum
 # Four rounds, each in a session of its own, each from a fresh extraction of
 # the one before.
 $(PNR_DIR)/5_eco.odb: $(ROUTE_SUMS)/eco.sum
+	$(call route_extract,5_route,5_eco_1_extract,$(ECO_SPEF))
 	$(call route_session,eco,ECO_FROM=5_route ECO_TO=5_eco_1,5_eco_1,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_1.odb)
+	$(call route_extract,5_eco_1,5_eco_2_extract,$(ECO_SPEF))
 	$(call route_session,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco_2,5_eco_2,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_2.odb)
+	$(call route_extract,5_eco_2,5_eco_3_extract,$(ECO_SPEF))
 	$(call route_session,eco,ECO_FROM=5_eco_2 ECO_TO=5_eco_3,5_eco_3,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_3.odb)
+	$(call route_extract,5_eco_3,5_eco_4_extract,$(ECO_SPEF))
 	$(call route_session,eco,ECO_FROM=5_eco_3 ECO_TO=5_eco,5_eco_4,$(PNR_DIR)/5_eco.odb)
 	@grep -h "^eco\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_eco_1.log $(ROUTE_LOGS)/5_eco_2.log $(ROUTE_LOGS)/5_eco_3.log $(ROUTE_LOGS)/5_eco_4.log
 
@@ -84,6 +116,7 @@ $(PNR_DIR)/5_eco.odb: $(ROUTE_SUMS)/eco.sum
 # session, and each corner's Liberty view from a session of its own.
 $(PNR_DIR)/$(TOP).gds: $(ROUTE_SUMS)/final.sum
 	@rm -f $(FINAL_FILES)
+	$(call route_extract,5_eco,6_final_extract,$(FINAL_SPEF))
 	$(call route_session,final,,6_final,$(FINAL_FILES))
 	@grep -h "^timing " $(ROUTE_LOGS)/6_final.log
 	$(call route_session,final,VIEW_CORNER=ss_100C_1v60,6_final_ss_100C_1v60,$(FINAL_FILES))
