@@ -427,6 +427,11 @@ proc tap_clock_pins {tap} {
 # arrival of the front-end taps. At every tap, clkbuf_16 cells at the end of
 # the trunk or the chain drive the spur buffers, up to TAP_DRIVER_FANOUT
 # each.
+# The front-end taps' drivers stand at their branch point and each drives
+# its own run out to the tap, so that the runs take no trunk buffer of their
+# own.
+array set pad_x [list centre $middle west $branch_west east $branch_east \
+  fe0 $branch_west fe1 $branch_west fe2 $branch_east fe3 $branch_east]
 array set pad_source [list centre centre_net west west_net east east_net \
   fe0 tap_net(u_gate_fe0) fe1 tap_net(u_gate_fe1) fe2 tap_net(u_gate_fe2) fe3 tap_net(u_gate_fe3)]
 array set pad_stages [list centre $PAD_STAGES_CENTRE west $PAD_STAGES_BRANCH east $PAD_STAGES_BRANCH \
@@ -434,17 +439,17 @@ array set pad_stages [list centre $PAD_STAGES_CENTRE west $PAD_STAGES_BRANCH eas
 array set pad_cells {}
 
 proc build_pad {side} {
-  global pad_source tap_x pad_stages pad_cells trunk_y PAD_CELL TAP_DRIVER TAP_DRIVER_FANOUT spurs_of trunk_cells
+  global pad_source pad_x pad_stages pad_cells trunk_y PAD_CELL TAP_DRIVER TAP_DRIVER_FANOUT spurs_of trunk_cells
   set net [set ::$pad_source($side)]
   set first [llength $trunk_cells]
   for {set stage 1} {$stage <= $pad_stages($side)} {incr stage} {
-    set net [trunk_cell $PAD_CELL pad_${side}_$stage $tap_x($side) $trunk_y $net]
+    set net [trunk_cell $PAD_CELL pad_${side}_$stage $pad_x($side) $trunk_y $net]
   }
   set spurs $spurs_of($side)
   set drivers [expr {max(1, ([llength $spurs] + $TAP_DRIVER_FANOUT - 1) / $TAP_DRIVER_FANOUT)}]
   set share [expr {([llength $spurs] + $drivers - 1) / $drivers}]
   for {set driver 0} {$driver < $drivers} {incr driver} {
-    set driver_net [trunk_cell $TAP_DRIVER tap_driver_${side}_[expr {$driver + 1}] $tap_x($side) $trunk_y $net]
+    set driver_net [trunk_cell $TAP_DRIVER tap_driver_${side}_[expr {$driver + 1}] $pad_x($side) $trunk_y $net]
     foreach spur [lrange $spurs [expr {$driver * $share}] [expr {($driver + 1) * $share - 1}]] {
       [$spur findITerm A] connect $driver_net
     }
@@ -714,12 +719,13 @@ foreach item $retry {
 }
 puts "spur balance: [llength $retry] spurs tried one delay cell more or less, $retried kept it"
 
-# A wider cell would overlap its fixed neighbour, so every trimmed cell takes
-# the nearest free sites again.
+# A wider cell would overlap its fixed neighbour, so every spur buffer and
+# delay cell takes the nearest free sites again.
 foreach spur $all_spurs {
-  set cell [trimmed_cell $spur]
-  lassign [$cell getLocation] cell_x cell_y
-  fix_on_row $cell [ord::dbu_to_microns $cell_x] [ord::dbu_to_microns $cell_y]
+  foreach cell [concat [list $spur] $spur_pads([$spur getName])] {
+    lassign [$cell getLocation] cell_x cell_y
+    fix_on_row $cell [ord::dbu_to_microns $cell_x] [ord::dbu_to_microns $cell_y]
+  }
 }
 estimate_parasitics -placement
 set times [spur_times $slow_scene]
@@ -809,11 +815,12 @@ detailed_placement
 check_placement -verbose
 
 # LEAF TARGET
-# Every tree of clk_core is delayed by cells right below its root until its
-# latest sink comes within one cell of the latest sink of the block, at the
-# slow corner. The cells stand beside the root, so the tree's own wires stay.
-# A tree whose sinks spread widely is not padded past that point, and its
-# early leaves are brought up in the next step.
+# Every tree of clk_core is delayed by cells right below its clone until its
+# latest sink comes within one cell of the target, the 90th percentile of
+# the trees' latest sinks at the slow corner. The cells stand beside the
+# clone, so the tree's own wires stay. A tree whose sinks spread widely is
+# not padded past that point, and its early leaves are brought up in the
+# next step.
 proc tree_sinks {net} {
   set sinks {}
   set level [list $net]
@@ -902,7 +909,24 @@ proc quantile {values fraction} {
   return [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($fraction * [llength $sorted])))}]]
 }
 
+# The SRAM read ports launch on the falling edge, so their read data has half
+# a period. Trees and leaves that clock a read port are aimed SRAM_READ_LEAD
+# before the rest, which run 18's late read clocks needed (-0.16 ns on a read
+# capture register).
+proc reads_sram {iterms} {
+  foreach iterm $iterms {
+    if {[[$iterm getMTerm] getName] eq "clk1" && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set core_roots $all_clones
+array set root_lead {}
+foreach root $core_roots {
+  set root_lead([$root getName]) [expr {[reads_sram [tree_sinks [output_net $root]]] ? $SRAM_READ_LEAD : 0.0}]
+}
 for {set round 0} {$round < $LEAF_TARGET_ROUNDS} {incr round} {
   estimate_parasitics -placement
   set windows {}
@@ -914,7 +938,7 @@ for {set round 0} {$round < $LEAF_TARGET_ROUNDS} {incr round} {
   set added 0
   foreach window $windows {
     lassign $window latest root earliest latest
-    set stages [expr {int(floor(($target - $latest) / $LEAF_PAD_DELAY))}]
+    set stages [expr {int(floor(($target - $root_lead([$root getName]) - $latest) / $LEAF_PAD_DELAY))}]
     puts [format "leaf target round %d: %s %.3f to %.3f ns, %d cells" $round [$root getName] $earliest $latest $stages]
     if {$stages > 0} {
       pad_root $root $stages
@@ -993,7 +1017,8 @@ for {set round 0} {$round < $LEAF_BALANCE_ROUNDS} {incr round} {
   set added 0
   foreach window $windows {
     lassign $window middle leaf
-    set stages [expr {int(floor(($target - $middle) / $LEAF_BALANCE_DELAY + 0.25))}]
+    set lead [expr {[reads_sram [[[$leaf findITerm X] getNet] getITerms]] ? $SRAM_READ_LEAD : 0.0}]
+    set stages [expr {int(floor(($target - $lead - $middle) / $LEAF_BALANCE_DELAY + 0.25))}]
     if {$stages > 0} {
       pad_leaf $leaf $stages
       incr added $stages
@@ -1063,7 +1088,9 @@ proc report_clock_figures {stage corners gates} {
       lappend taps [format "%s %.3f" [[$iterm getInst] getName] [arrival $iterm ${corner}_$mode]]
     }
     set times [lmap tap $taps {lindex $tap 1}]
-    set line [format "tap %s at %s: %s, spread %.3f ns" $stage $corner [join $taps ", "] \
+    puts $report [format "tap %s at %s: %s" $stage $corner [join $taps ", "]]
+    set line [format "tap %s at %s: %d regional gate clones from %.3f to %.3f ns, spread %.3f ns" $stage $corner \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
       [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
     puts $line
     puts $report $line

@@ -49,6 +49,11 @@ puts "global route overflow: $overflow_tracks tracks on $overflow_edges gcell ed
 # every input, so nets into the banks are judged as well. The margin of 30%
 # leaves room for the wire that detailed routing adds. Repair uses diodes and
 # metal bridges only, so that the netlist gains no repeaters or dummy loads.
+# The spur nets of the clock run up to 1 mm into a single clone's clock pin.
+# The clock stage sets them dont_touch, which keeps diodes off them too (two
+# violations in run 18), so they are released for the antenna repair alone.
+set spur_nets [get_nets -quiet spur_*_net]
+unset_dont_touch $spur_nets
 set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30]
 puts "antenna repair after global route: $diodes diodes"
 check_placement
@@ -74,6 +79,7 @@ route_in_detail
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin 70
 set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 70]
 puts "antenna repair after detailed route: $diodes diodes"
+set_dont_touch $spur_nets
 check_placement
 route_in_detail
 

@@ -193,19 +193,20 @@ set DENSITY_BIN 50
 # CLOCK TREE
 # A trunk buffer at the slow corner takes about 0.35 ns plus its wire, so the
 # trunk has one stage a run, each buffer at the start of the wire that it
-# drives: the root mux to the centre, the centre to each branch point and
-# each branch point to its two front-end taps. The pad chains start from
-# estimates and are tuned.
+# drives: the root mux to the centre and the centre to each branch point.
+# The tap drivers of the front-end taps stand at the branch points and drive
+# the runs out to their taps. The pad chains start from estimates and are
+# tuned.
 set CLOCK_CORNERS {ss tt ff}
 set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
 set TRUNK_NORTH_STAGES 1
 set TRUNK_BRANCH_STAGES 1
-set TRUNK_TAP_STAGES 1
+set TRUNK_TAP_STAGES 0
 set PAD_CELL sky130_fd_sc_hd__clkbuf_4
 set PAD_CELL_DELAY 0.21
 set PAD_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set PAD_STAGES_CENTRE 4
-set PAD_STAGES_BRANCH 1
+set PAD_STAGES_CENTRE 3
+set PAD_STAGES_BRANCH 0
 set TAP_DRIVER sky130_fd_sc_hd__clkbuf_16
 set TAP_DRIVER_FANOUT 10
 set RING_PAD_STAGES 8
@@ -220,12 +221,12 @@ set TREE_CELL sky130_fd_sc_hd__clkbuf_16
 # Leaves of 32 sinks gave 0.155 to 0.18 ns of clock pin slew at tt, over
 # the 150 ps limit, and a single leaf over sinks a wing apart gave 0.37 ns, so
 # a leaf takes 20 sinks within 150 um.
-set TREE_LEAF_FANOUT 20
+set TREE_LEAF_FANOUT 16
 set TREE_LEAF_SPAN 150
 # A root cell drives its leaf cells from beside its gate. Six leaf inputs
 # (45 fF) and the wire out to a group 250 um across come to about 0.12 pF,
 # which a clkbuf_16 drives in about 0.45 ns at the slow corner.
-set TREE_ROOT_FANOUT 6
+set TREE_ROOT_FANOUT 5
 set TREE_ROOT_SPAN 250
 # One root a clone, beside it, so that the gate drives a single short load.
 set CLONE_ROOTS 1
@@ -245,6 +246,7 @@ set LEAF_PAD_CELL sky130_fd_sc_hd__clkbuf_8
 set LEAF_PAD_DELAY 0.2
 set LEAF_TARGET_ROUNDS 3
 set LEAF_TARGET_QUANTILE 0.9
+set SRAM_READ_LEAD 0.25
 # Leaf cells of a tree are then brought to the latest leaf of the block by
 # smaller cells, each about 0.12 ns at the slow corner.
 set LEAF_BALANCE_CELL sky130_fd_sc_hd__clkbuf_2

@@ -84,27 +84,30 @@ proc run_report {} {
     "[llength [dict get $walk unexpected]] pins on the tree that are neither sinks nor tree cells"
 
   # REGIONAL GATES
+  # Every regional gate stands as clones among its sinks, each named after
+  # the gate, and every clone's clock input counts.
   set block [ord::get_db_block]
   set gate_names {}
   foreach gate [dict get $walk gates] {
     lappend gate_names [lindex $gate 0]
   }
-  puts [format "  %-16s %6s %-22s %9s %11s %10s" region tap instance "x um" "arrival ns" "to mean ps"]
+  puts [format "  %-16s %-36s %9s %9s %11s %10s" region instance "x um" "y um" "arrival ns" "to mean ps"]
   set gate_rows {}
   foreach {region fraction} $GATE_TAPS {
     set found [lsearch -all -inline -regexp $gate_names "(^|\[./\])[string map {. \\.} $region](\[./\]|\$)"]
-    if {[llength $found] != 1} {
-      error "expected one clock gate $region on clk_core, found [llength $found]"
+    if {![llength $found]} {
+      error "no clock gate $region on clk_core"
     }
-    set name [lindex $found 0]
-    set x [ord::dbu_to_microns [lindex [[$block findInst $name] getLocation] 0]]
-    lappend gate_rows [list $region $fraction $name $x [arrival $name/CLK]]
+    foreach name [lsort -dictionary $found] {
+      lassign [[$block findInst $name] getLocation] x y
+      lappend gate_rows [list $region $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [arrival $name/CLK]]
+    }
   }
   set arrivals [lmap row $gate_rows {lindex $row 4}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   foreach row $gate_rows {
-    lassign $row region fraction name x value
-    puts [format "  %-16s %6.3f %-22s %9.1f %11.3f %+10.0f" [regsub {^u_gate_} $region {}] $fraction [plain $name] $x $value \
+    lassign $row region name x y value
+    puts [format "  %-16s %-36s %9.1f %9.1f %11.3f %+10.0f" [regsub {^u_gate_} $region {}] [plain $name] $x $y $value \
       [expr {1000.0 * ($value - $mean)}]]
   }
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
@@ -139,7 +142,7 @@ proc run_report {} {
 
   # VERDICT
   verdict gate_spread [expr {$spread <= $max_gate_spread}] \
-    [format "%.3f ns over %d regional gates, at most %.1f ns" $spread [llength $gate_rows] $max_gate_spread]
+    [format "%.3f ns over %d regional gate clones, at most %.1f ns" $spread [llength $gate_rows] $max_gate_spread]
   verdict insertion [expr {$latest <= $max_insertion}] \
     [format "%.3f ns at %s, at most %.1f ns" $latest [plain $latest_pin] $max_insertion]
   verdict skew [expr {$latest - $earliest <= $max_skew}] \

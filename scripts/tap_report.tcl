@@ -51,39 +51,43 @@ proc run_report {} {
   set_wire_values
   read_spef $parasitics
 
-  # REGIONAL GATES
+  # GATES
+  # Every gate stands as clones among its sinks. A clone's tap is named by
+  # the spur buffer that drives its clock pin.
   set block [ord::get_db_block]
   set rows {}
-  set tap_nets [dict create]
+  set regional {}
+  set gate_names [lmap item [dict get [clock_walk clk_core] gates] {lindex $item 0}]
   foreach {region fraction} $GATE_TAPS {
-    set gate [find_gate $region]
-    set net [[$gate findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      error "[$gate getName] has no clock net"
+    set found [lsearch -all -inline -regexp $gate_names "(^|\[./\])[string map {. \\.} $region](\[./\]|\$)"]
+    if {![llength $found]} {
+      error "no clock gate $region on clk_core"
     }
-    set tap [regsub {^u_gate_} $region {}]
-    dict set tap_nets [$net getName] [string map {cmp centre bwr_west west bwr_east east} $tap]
-    lappend rows [list regional $gate $net]
+    lappend regional {*}$found
   }
-
-  # LOCAL GATES
-  # Every gate that no other gate stands above hangs on the trunk. A gate
-  # whose clock net feeds no regional gate is still listed, with no tap name.
-  set regional [lmap row $rows {[lindex $row 1] getName}]
   foreach item [lsort -index 0 [dict get [clock_walk clk_core] gates]] {
     lassign $item name above
-    if {[llength $above] || $name in $regional} {
+    if {[llength $above]} {
       continue
     }
     set gate [$block findInst $name]
-    lappend rows [list local $gate [[$gate findITerm CLK] getNet]]
+    set net [[$gate findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      error "$name has no clock net"
+    }
+    lappend rows [list [expr {$name in $regional ? "regional" : "local"}] $gate $net]
   }
 
   # ARRIVALS
   set entries {}
   foreach row $rows {
     lassign $row kind gate net
-    set tap [expr {[dict exists $tap_nets [$net getName]] ? [dict get $tap_nets [$net getName]] : "-"}]
+    set tap -
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^spur_([a-z0-9]+)_[0-9]+$} [[$iterm getInst] getName] -> tap_name]} {
+        set tap $tap_name
+      }
+    }
     lassign [$gate getLocation] x y
     lappend entries [list $tap $kind [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
       [$net getName] [arrival [$gate getName]/CLK]]
@@ -98,14 +102,14 @@ proc run_report {} {
   set lines {}
   lappend lines "clk_core trunk taps at $corner, [file tail $layout_def] with [file tail $parasitics], late rising arrivals"
   lappend lines ""
-  lappend lines [format "%-7s %-8s %-40s %9s %8s %-18s %10s %11s" tap kind instance "x um" "y um" "clock net" "arrival ns" "to mean ps"]
+  lappend lines [format "%-7s %-8s %-44s %9s %8s %-18s %10s %11s" tap kind instance "x um" "y um" "clock net" "arrival ns" "to mean ps"]
   foreach entry $entries {
     lassign $entry tap kind name x y net value
-    lappend lines [format "%-7s %-8s %-40s %9.2f %8.2f %-18s %10.3f %+11.0f" $tap $kind [plain $name] $x $y \
+    lappend lines [format "%-7s %-8s %-44s %9.2f %8.2f %-18s %10.3f %+11.0f" $tap $kind [plain $name] $x $y \
       [plain $net] $value [expr {1000.0 * ($value - $mean)}]]
   }
   lappend lines ""
-  lappend lines [format "regional gates: %d, mean %.3f ns, spread %.3f ns" [llength $regional_arrivals] $mean $regional_spread]
+  lappend lines [format "regional gate clones: %d, mean %.3f ns, spread %.3f ns" [llength $regional_arrivals] $mean $regional_spread]
   lappend lines [format "all gates on the trunk: %d, from %.3f to %.3f ns, spread %.3f ns" [llength $all_arrivals] \
     [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] $all_spread]
   file mkdir [file dirname $table]
@@ -118,7 +122,7 @@ proc run_report {} {
 
   # VERDICT
   set ok [expr {$regional_spread <= $max_gate_spread}]
-  puts [format "%s gate_spread %s: %.3f ns over %d regional gates, at most %.1f ns" [expr {$ok ? "PASS" : "FAIL"}] \
+  puts [format "%s gate_spread %s: %.3f ns over %d regional gate clones, at most %.1f ns" [expr {$ok ? "PASS" : "FAIL"}] \
     $corner $regional_spread [llength $regional_arrivals] $max_gate_spread]
   return $ok
 }
