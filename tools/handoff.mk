@@ -89,10 +89,10 @@ handoff-bad:
 	  echo "the tap report passed a trunk with two delay cells before u_gate_fe0"; exit 1; \
 	fi
 	@grep -q "^FAIL gate_spread " $(HANDOFF_DIR)/bad/taps.log || { tail -n 20 $(HANDOFF_DIR)/bad/taps.log; echo "the gate spread was not found"; exit 1; }
-	@awk '$$1 == "fe0" && $$2 == "regional" && $$NF + 0 > 200 { found = 1 } END { exit !found }' $(HANDOFF_DIR)/bad/taps.log \
+	@awk '$$2 == "regional" && $$3 ~ /u_gate_fe0/ && $$NF + 0 > 200 { found = 1 } END { exit !found }' $(HANDOFF_DIR)/bad/taps.log \
 	  || { echo "u_gate_fe0 is not the late gate"; exit 1; }
 	@echo "the tap report failed the delayed gate as it should:"
-	@grep -E "^FAIL|^  fe0 " $(HANDOFF_DIR)/bad/taps.log
+	@grep -E "^FAIL|u_gate_fe0" $(HANDOFF_DIR)/bad/taps.log | awk '$$NF + 0 > 200 || /^FAIL/'
 	tclsh tests/cases/bad_floorplan.tcl $(HANDOFF_PIN_DEF) $(HANDOFF_DIR)/bad/pins.def
 	@if $(HANDOFF_ENV) PINS_DEF=$(abspath $(HANDOFF_DIR)/bad/pins.def) PINS_OUT=$(abspath $(HANDOFF_DIR)/bad/pins) \
 	    $(CHECKS_OPENROAD) scripts/pin_orders.tcl > $(HANDOFF_DIR)/bad/pins.log 2>&1; then \
