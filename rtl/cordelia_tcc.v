@@ -299,6 +299,8 @@ module cordelia_tcc #(
   // PACKER
   wire [7:0]       write_row;
   wire [3:0]       write_col;
+  wire [1:0]       occupancy_above;
+  wire [5:0]       free_space;
   wire             packet_valid;
   wire [4:0]       packet_length;
   wire [36*32-1:0] packet_lanes;
@@ -319,11 +321,10 @@ module cordelia_tcc #(
     .cross_release_count (cross_release_count),
     .cross_sum           (cross_sum),
     .records             (records),
-    .occ_t1              (occ_t1),
     .occ_lim1            (occ_lim1),
-    .occ_t2              (occ_t2),
     .occ_lim2            (occ_lim2),
-    .occupancy           (occupancy),
+    .occupancy_above     (occupancy_above),
+    .free_space          (free_space),
     .write_row           (write_row),
     .write_col           (write_col),
     .packet_valid        (packet_valid),
@@ -356,9 +357,13 @@ module cordelia_tcc #(
     .packet_lane_valid (packet_lane_valid),
     .packet_row        (packet_row),
     .packet_rotate     (packet_rotate),
+    .occ_t1            (occ_t1),
+    .occ_t2            (occ_t2),
     .write_row         (write_row),
     .write_col         (write_col),
     .occupancy         (occupancy),
+    .occupancy_above   (occupancy_above),
+    .free_space        (free_space),
     .read_slot         (read_slot),
     .read_data         (read_data),
     .read_count        (read_count),

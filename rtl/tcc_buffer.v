@@ -19,10 +19,16 @@ module tcc_buffer #(
   input  wire [23:0]       packet_row,
   input  wire [11:0]       packet_rotate,
 
+  // OCCUPANCY THRESHOLDS
+  input  wire [11:0]       occ_t1,
+  input  wire [11:0]       occ_t2,
+
   // POINTERS AND OCCUPANCY
   output wire [7:0]        write_row,
   output wire [3:0]        write_col,
   output wire [11:0]       occupancy,
+  output wire [1:0]        occupancy_above, // {occupancy > OCC_T2, occupancy > OCC_T1}, with occupancy
+  output wire [5:0]        free_space,      // 3072 less the occupancy, exact below 32 words
 
   // READ DATA AT THE CENTRE
   output wire              read_slot,       // read_data of a slot is loaded at the next edge
@@ -122,6 +128,7 @@ module tcc_buffer #(
   wire [4:0] read_sum = {1'b0, read_col} + {2'b00, take};
   wire       read_carry = read_sum >= 5'd12;
   wire [3:0] read_next = read_carry ? read_sum[3:0] - 4'd12 : read_sum[3:0];
+  wire [11:0] level_next = occupancy_q - {9'd0, take};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,11 +136,59 @@ module tcc_buffer #(
       read_row <= 8'd0;
       read_col <= 4'd0;
     end else if (decide) begin
-      level <= occupancy_q - {9'd0, take};
+      level <= level_next;
       read_row <= read_row + {7'd0, read_carry};
       read_col <= read_next;
     end
   end
+
+  // CAP DECISIONS
+  // The packer compares the occupancy with the thresholds and the free space
+  // in the cycle after prepare, too soon after occupancy_q to do it there.
+  // The distances of the next level to them are registered at every edge
+  // instead, and prepare compares them with the incoming length. They follow
+  // occupancy_q and take, which change only at prepare, and a prepare never
+  // follows another by one cycle, so they are settled at the next prepare.
+  // Each distance is held within the range that a length of up to 31 words
+  // can tell apart.
+  reg [5:0] reach_1;       // OCC_T1 + 1 - level, held within 0 to 32
+  reg [5:0] reach_2;
+  reg [5:0] space;         // 3072 - level, held within 0 to 63
+  reg       above_1;
+  reg       above_2;
+  reg [5:0] free_q;
+
+  wire signed [13:0] reach_1_full = $signed({2'b00, occ_t1}) + 14'sd1 - $signed({2'b00, level_next});
+  wire signed [13:0] reach_2_full = $signed({2'b00, occ_t2}) + 14'sd1 - $signed({2'b00, level_next});
+  wire        [11:0] space_full = 12'd3072 - level_next;   // the level never exceeds 3072
+  wire        [5:0]  free_next = (space > {1'b0, incoming}) ? space - {1'b0, incoming} : 6'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_1 <= 6'd32;
+      reach_2 <= 6'd32;
+      space <= 6'd63;
+    end else begin
+      reach_1 <= (reach_1_full < 0) ? 6'd0 : (reach_1_full > 14'sd32) ? 6'd32 : reach_1_full[5:0];
+      reach_2 <= (reach_2_full < 0) ? 6'd0 : (reach_2_full > 14'sd32) ? 6'd32 : reach_2_full[5:0];
+      space <= (space_full > 12'd63) ? 6'd63 : space_full[5:0];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_1 <= 1'b0;
+      above_2 <= 1'b0;
+      free_q <= 6'd63;
+    end else if (prepare) begin
+      above_1 <= {1'b0, incoming} >= reach_1;
+      above_2 <= {1'b0, incoming} >= reach_2;
+      free_q <= free_next;
+    end
+  end
+
+  assign occupancy_above = {above_2, above_1};
+  assign free_space = free_q;
 
   // READ ADDRESS, EDGE 10, LATCHED BY THE BANKS AT EDGE 11
   wire read_west_clk;

@@ -9,7 +9,7 @@ module tcc_group #(
   input  wire [191:0] link_word,
   input  wire [5:0]   link_valid,
   input  wire [5:0]   link_mask,
-  output wire [5:0]   link_error,
+  output reg  [5:0]   link_error,         // registered, one edge after the capture judges the word
   output reg  [5:0]   link_missing,       // pulse in the cycle after the release edge
 
   // TIMER
@@ -28,7 +28,7 @@ module tcc_group #(
   // SLOT RESULTS
   output reg  [7:0]   slot_survive,
   output reg  [55:0]  slot_code,
-  output reg  [39:0]  slot_rank,          // survivors below the cell within the group
+  output reg  [39:0]  slot_rank,          // slot 1 ranks within the slot, then slot 2 ranks within the group
   output reg  [4:0]   slot_count,         // group survivors, with slot 1
   output reg  [22:0]  slot_sum,           // group sum of cell values, with slot 2
 
@@ -194,6 +194,8 @@ module tcc_group #(
   reg slot1_due;
   reg slot2_due;
 
+  wire [5:0] missing_now = start ? ~link_mask & ~present : 6'd0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot1_due <= 1'b0;
@@ -204,11 +206,20 @@ module tcc_group #(
       slot1_due <= start;
       slot2_due <= slot1_due;
       released <= start;
-      link_missing <= start ? ~link_mask & ~present : 6'd0;
+      link_missing <= missing_now;
     end
   end
 
-  assign link_error = capture_error | link_missing;
+  // LINK ERRORS
+  // Registered here to keep the long wire to the register file free of
+  // logic. A judged word holds the group clock on for the next edge, which
+  // clears the bit again.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      link_error <= 6'd0;
+    else
+      link_error <= capture_error | missing_now;
+  end
 
   // Slots 1 and 2 are held from the release edge, because the FIFOs may take
   // the crossing after next at that same edge.
@@ -224,42 +235,41 @@ module tcc_group #(
   end
 
   // RANKS
-  reg [39:0] slot0_rank;
-  reg [39:0] slot1_rank;
+  // The join adds the group offsets at edge 5 to ranks that it has already
+  // registered. The ranks of slot 2 therefore leave with slot 1, and slot 0
+  // carries the survivors below each cell of slot 1 within that slot.
+  reg [39:0] slot1_local_rank;
   reg [39:0] slot2_rank;
   reg [4:0]  slot0_total;
   reg [4:0]  slot1_total;
-  reg [4:0]  slot2_total;
   reg [4:0]  group_total;
 
   always @* begin : slot0_prefix
     integer i;
     slot0_total = 5'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      slot0_rank[5*i +: 5] = slot0_total;
+    for (i = 0; i < 8; i = i + 1)
       slot0_total = slot0_total + {4'd0, survive_now[i]};
-    end
   end
 
-  always @* begin : slot1_prefix
+  always @* begin : slot1_local_prefix
     integer i;
-    slot1_total = count;
+    reg [4:0] below;
+    below = 5'd0;
     for (i = 0; i < 8; i = i + 1) begin
-      slot1_rank[5*i +: 5] = slot1_total;
-      slot1_total = slot1_total + {4'd0, held_survive[i]};
-    end
-    group_total = slot1_total;
-    for (i = 8; i < 16; i = i + 1) begin
-      group_total = group_total + {4'd0, held_survive[i]};
+      slot1_local_rank[5*i +: 5] = below;
+      below = below + {4'd0, survive_now[8+i]};
     end
   end
 
   always @* begin : slot2_prefix
     integer i;
-    slot2_total = count;
+    slot1_total = count;
+    for (i = 0; i < 8; i = i + 1)
+      slot1_total = slot1_total + {4'd0, held_survive[i]};
+    group_total = slot1_total;
     for (i = 0; i < 8; i = i + 1) begin
-      slot2_rank[5*i +: 5] = slot2_total;
-      slot2_total = slot2_total + {4'd0, held_survive[8+i]};
+      slot2_rank[5*i +: 5] = group_total;
+      group_total = group_total + {4'd0, held_survive[8+i]};
     end
   end
 
@@ -268,8 +278,6 @@ module tcc_group #(
       count <= 5'd0;
     else if (start)
       count <= slot0_total;
-    else if (slot1_due)
-      count <= slot1_total;
   end
 
   // SLOT REGISTERS
@@ -283,15 +291,15 @@ module tcc_group #(
     end else if (start) begin
       slot_survive <= survive_now[7:0];
       slot_code <= code[55:0];
-      slot_rank <= slot0_rank;
+      slot_rank <= slot1_local_rank;
     end else if (slot1_due) begin
       slot_survive <= held_survive[7:0];
       slot_code <= held_code[55:0];
-      slot_rank <= slot1_rank;
+      slot_rank <= slot2_rank;
     end else if (slot2_due) begin
       slot_survive <= held_survive[15:8];
       slot_code <= held_code[111:56];
-      slot_rank <= slot2_rank;
+      slot_rank <= 40'd0;
     end else begin
       slot_survive <= 8'd0;
       slot_code <= 56'd0;

@@ -18,13 +18,12 @@ module tcc_packer #(
   input  wire [14*S-1:0]   records,
 
   // SETTINGS
-  input  wire [11:0]       occ_t1,
   input  wire [5:0]        occ_lim1,
-  input  wire [11:0]       occ_t2,
   input  wire [5:0]        occ_lim2,
 
   // BUFFER STATE
-  input  wire [11:0]       occupancy,
+  input  wire [1:0]        occupancy_above, // {occupancy > OCC_T2, occupancy > OCC_T1}
+  input  wire [5:0]        free_space,      // words free, exact below 32
   input  wire [7:0]        write_row,
   input  wire [3:0]        write_col,
 
@@ -43,7 +42,6 @@ module tcc_packer #(
   localparam [5:0] SIZE = S[5:0];
   localparam [4:0] WRITE_1 = W[4:0];
   localparam [4:0] WRITE_2 = WRITE_1 + WRITE_1;
-  localparam [11:0] HEADER_ROOM = 3070;     // 3072 words less the two header words
 
   genvar cap;
   genvar group;
@@ -87,13 +85,12 @@ module tcc_packer #(
 
   // CANDIDATE COUNTS, EDGE 6
   // Candidate x is the count for thresholds {occ > OCC_T2, occ > OCC_T1} = x,
-  // kept with its packet length and its number of record words.
+  // kept with its packet length.
   wire [23:0] cap_value = {cap_12, cap_2, cap_1, SIZE};
   wire [4:0]  survivors_half = cross_survivors[5:1] + {4'd0, cross_survivors[0]};
 
   wire [23:0] next_count;
   wire [19:0] next_length;
-  wire [19:0] next_half;
   wire [3:0]  next_cut;
 
   generate
@@ -105,21 +102,18 @@ module tcc_packer #(
 
       assign next_count[6*cap +: 6] = below ? cross_survivors[5:0] : value;
       assign next_length[5*cap +: 5] = 5'd2 + half;
-      assign next_half[5*cap +: 5] = half;
       assign next_cut[cap] = {1'b0, value} < cross_survivors;
     end
   endgenerate
 
   reg [23:0] cand_count;
   reg [19:0] cand_length;
-  reg [19:0] cand_half;
   reg [3:0]  cand_cut;
   reg        cand_nonzero;
 
   always @(posedge clk) begin
     cand_count <= next_count;
     cand_length <= next_length;
-    cand_half <= next_half;
     cand_cut <= next_cut;
     cand_nonzero <= |cross_survivors;
   end
@@ -134,14 +128,14 @@ module tcc_packer #(
     .gclk        (header_clk)
   );
 
-  wire       above_1 = occupancy > occ_t1;
-  wire       above_2 = occupancy > occ_t2;
-  wire [1:0] choice = {above_2, above_1};
+  // The buffer compares the occupancy with the thresholds and the free space
+  // as it takes the occupancy, one edge ahead of this stage.
+  wire [1:0] choice = occupancy_above;
   wire [3:0] no_room;
 
   generate
     for (cap = 0; cap < 4; cap = cap + 1) begin : g_room
-      assign no_room[cap] = (occupancy + {7'd0, cand_half[5*cap +: 5]}) > HEADER_ROOM;
+      assign no_room[cap] = {1'b0, cand_length[5*cap +: 5]} > free_space;
     end
   endgenerate
 
