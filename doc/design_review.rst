@@ -185,6 +185,26 @@ and the bench run or layout run that covers it. Bench runs are named by their
      - The ring mux takes the core root clock in test mode, fed from the west
        branch point and padded to the core's leaf arrival.
      - sign-off clocks check in shift; the ring pad report of the clock stage
+   * - P4
+     - The release sign-off misses setup at ss by 0.190 ns
+       (build/signoff/full/timing/func/ss_100C_1v60/setup.rpt of the
+       release build, run 17).
+       Its worst paths cross the die into logic: a link's tag compare and
+       error verdict into ``u_config.link_err_q``, group 3's slot ranks
+       through the offset adder into ``u_join.cell_slot``, the partial sums
+       and group totals through the join's adders. The occupancy compares
+       into ``u_packer.head_count`` ran in the cycle after the occupancy was
+       loaded (3.7 ns of logic in run 17).
+     - high
+     - The error verdict is registered in the group, and the group sends
+       the slot 2 ranks one slot earlier. The join registers every slot
+       value before it adds, and forms the slot 0 and 1 ranks, the survivor
+       count and the module sum from its own registers. Only the group
+       offsets are still added after the wire, since they are needed one
+       edge after the totals arrive. The buffer compares the occupancy with
+       the thresholds and the free space as it takes it, one edge ahead of
+       the packer. Latency, throughput and the interface are unchanged.
+     - all ten bench runs; runs/r11_rtl_paths.rst
 
 Cases not reached by the review and left to the design: masking or unmasking
 a whole group mid-traffic, the shift mux switching between two running

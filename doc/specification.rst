@@ -14,7 +14,9 @@ document (``interface.rst``). This document covers how the block is built:
 pipeline, sizes, clocking, floorplan and test.
 
 The RTL is frozen at commit d520880. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in runs/.
+report, a review or a failing test, and is recorded in runs/. The setup misses
+of the release sign-off led to the path fixes of runs/r11_rtl_paths.rst, which
+keep the latency and the interface.
 
 Pipeline
 --------
@@ -31,12 +33,16 @@ Edge  Stage                                             Place
 ====  ================================================  ===================
 0     link input register                               group band
 1     FIFO write; the heads are the crossing's words    group band
-2     threshold slot 0 (8 cells a group) to the centre  group band, centre
-3     threshold slot 1                                  group band, centre
-4     threshold slot 2                                  group band, centre
-5     group offsets, global prefix, module sum,         centre
-      cmp enable
-6     crossbar stage 1, four partial crossbars          centre (cmp)
+2     threshold slot 0 (8 cells a group) to the         group band, centre
+      centre, with the slot 1 ranks within the slot
+3     threshold slot 1, with the group total and the    group band, centre
+      slot 2 ranks
+4     threshold slot 2, with the partial sum; group     group band, centre
+      offsets; slot 0 and 1 ranks at the centre
+5     global prefix (offset plus rank), survivor        centre
+      count, partial sums registered, cmp enable
+6     crossbar stage 1, four partial crossbars;         centre (cmp)
+      module sum in the join (free branch)
 7     crossbar stage 2, four-way OR                     centre (cmp)
 8     packer: caps, header, record words                centre
 9     bank write staging                                bank channel (bwr)
@@ -68,24 +74,38 @@ Units
   survivor ranks and the partial module sum. All 24 cells are compared at
   release, because the group's survivor total must reach the centre by edge 3
   for the offsets to be ready at edge 5. The results then go straight to the centre in three slots of
-  eight cells (edges 2, 3 and 4), with the group total in slot 1 and the
-  partial sum in slot 2.
-- ``tcc_join``: adds the group offsets to the local prefix counts, the partial
-  sums to the 25-bit module sum, and holds the header fields. It sees every
-  released crossing, so it is on the free branch behind a local gate.
+  eight cells (edges 2, 3 and 4). Slot 0 also carries the ranks of the slot 1
+  cells within their slot, slot 1 the group total and the ranks of the slot 2
+  cells within the group, and slot 2 the partial sum. A link error is
+  registered in the group before it travels to the register file.
+- ``tcc_join``: takes every slot value into a register of its own before it
+  is used, except the group totals, from which it forms the group offsets at
+  edge 4. It counts the ranks of slots 0 and 1 at edge 4 from the registered
+  survivors, adds the offsets at edge 5, adds the partial sums to the 25-bit
+  module sum at edge 6, and holds the header fields. It sees every released
+  crossing, so it is on the free branch behind a local gate.
 - ``tcc_crossbar``: the prefix-sum scatter network. Each survivor's global
   prefix count is its slot. In stage 1 each group's 24 inputs are decoded
   one-hot into all ``S`` slots (input ``i`` reaches slots 0 to
   ``min(i, S - 1)``); stage 2 ORs the four partial results.
 - ``tcc_packer``: applies the record cap and builds the packet, two header
   words and ``ceil(k / 2)`` record words, written ``W`` words a cycle over the
-  three cycles of the crossing.
+  three cycles of the crossing. The comparisons of the occupancy with
+  ``OCC_T1``, ``OCC_T2`` and the free space come from the buffer, registered
+  with the occupancy itself.
 - ``tcc_buffer``: the circular buffer of 3,072 words, word ``w`` in bank
   ``w mod 12`` at row ``(w / 12) mod 256``. Consecutive words lie in distinct
   banks, so the ``W`` words of a write cycle and the six words of a frame
   each take one port of distinct banks. Writes use the RW port, reads the R
   port, and the read of a frame slot never touches a word written in the same
-  cycle.
+  cycle. The occupancy arithmetic is spread over the three cycles of a frame
+  slot. The distances of the next level to ``OCC_T1``, ``OCC_T2`` and the
+  full buffer are registered at every edge, each kept only within the range
+  that a packet length can tell apart (0 to 32 for the thresholds, 0 to 63
+  for the free space). They change only one edge after the occupancy is
+  taken, and the next occupancy comes at least two edges later. Where the
+  occupancy is taken, they are compared with the incoming packet length, and
+  the packer selects the cap one edge later.
 - ``tcc_frame``: six words a slot into the frame_data register, padded with
   idle words, and frame_strobe.
 - ``tcc_ring``, ``tcc_ring_bridge``, ``tcc_config``: the ring engine, the
@@ -150,18 +170,25 @@ one crossing at ``W = ceil((2 + ceil(S/2)) / 3)`` words a cycle (9 at
 =====================  =========  ===========
 Unit at ``S = 48``     Cells      Flip-flops
 =====================  =========  ===========
-tcc_crossbar           30,028     2,856
-tcc_group (four)       28,109     5,388
-tcc_packer             7,786      1,402
-tcc_join               6,027      2,374
-tcc_buffer             3,328      1,476
-tcc_frame              2,466      387
-others                 2,371      373
-total                  80,115     14,256
+tcc_crossbar           30,647     2,856
+tcc_group (four)       28,851     5,412
+tcc_packer             7,498      1,382
+tcc_join               7,189      2,625
+tcc_buffer             3,567      1,502
+tcc_frame              2,172      387
+others                 1,615      373
+total                  81,539     14,537
 =====================  =========  ===========
 
-The table is the synthesis of the frozen RTL (commit d520880). The threshold
-read registers added 56 flip-flops to the groups since run 1.
+The table is the synthesis of the RTL with the path fixes of
+runs/r11_rtl_paths.rst. The frozen RTL (commit d520880) gave 80,115 cells and
+14,256 flip-flops in 3.020 mm2 of cell area, and the fixed RTL takes
+3.034 mm2. The threshold read registers added 56 flip-flops to the groups
+since run 1, and the path fixes added 281: registered link errors in the
+groups, the rank, count and partial sum registers of the join, and the cap
+decisions of the buffer, less the packer's half lengths. The units' cell
+counts move by up to 4% between syntheses of nearly equal RTL, since logic
+is optimised across their borders and sized for the estimated wires.
 
 The output carries six words a crossing. A packet of more than six words
 therefore adds to the occupancy, and under sustained load the occupancy
