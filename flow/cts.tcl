@@ -791,7 +791,9 @@ if {$ring_feed_net ne "NULL"} {
 }
 
 # RING TREE
-# The ring's registers take the same two levels below the ring mux.
+# The ring's registers take the same two levels below the ring mux. Each root
+# stands among its leaf cells, since a root at the mux drove a leaf 0.79 ns
+# away at ss in run 18.
 set ring_sinks {}
 foreach iterm [$ring_net getITerms] {
   if {![$iterm isOutputSignal]} {
@@ -803,10 +805,8 @@ foreach group [halve $ring_sinks $TREE_LEAF_FANOUT [ord::microns_to_dbu $TREE_LE
   lappend ring_leaves [tree_cell $TREE_CELL ring_tree_leaf_[expr {[llength $ring_leaves] + 1}] $group]
 }
 set ring_roots 0
-lassign [$ring_mux getLocation] ring_mux_x ring_mux_y
 foreach group [halve $ring_leaves $TREE_ROOT_FANOUT [ord::microns_to_dbu $TREE_ROOT_SPAN]] {
   set root [tree_cell $TREE_CELL ring_tree_root_[incr ring_roots] $group]
-  [[lindex $root 0] getInst] setLocation $ring_mux_x $ring_mux_y
   [lindex $root 0] connect $ring_net
 }
 puts "tree ring_tree: [llength $ring_sinks] sinks, [llength $ring_leaves] leaf and $ring_roots root cells"
