@@ -5,7 +5,7 @@ read_libraries {ss ff}
 # A round reads the routed layout or the last round's, and its timing comes
 # from a fresh extraction. Within one session the timer kept the first
 # extraction after the repair, so each round runs in a session of its own.
-set eco_from [setting_from_env ECO_FROM 5_route]
+set eco_from [setting_from_env ECO_FROM 5_balance]
 set eco_to [setting_from_env ECO_TO 5_eco]
 read_db $RESULTS_DIR/$eco_from.odb
 set block [ord::get_db_block]

@@ -255,6 +255,27 @@ set ECO_HOLD_MARGIN 0.05
 set ECO_BUFFER_BOUND 1.2
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
+# CLOCK BALANCE
+# The routed leaves are balanced at ss against the latest one that no leaf
+# edit can bring earlier. Leaves within the window below it stay as they are,
+# and the others are brought to the slack below it. The window sets the skew
+# that the stage leaves and the number of leaves that it changes: 0.25 ns
+# gave 0.26 ns of skew at ss on run 17's layout, with 413 of 965 leaves
+# changed.
+set BALANCE_CELLS {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+set BALANCE_LEAF_CELLS {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set BALANCE_WINDOW 0.25
+set BALANCE_SLACK 0.05
+set BALANCE_REACH 20         ;# um from the leaf cell to its delay cells
+set BALANCE_MAX_SLEW $CTS_MAX_SINK_SLEW
+set BALANCE_STEPS 4          ;# edits per leaf and round
+set BALANCE_CELL_COST 0.01   ;# ns of miss that an added cell counts as
+set BALANCE_ROUNDS 2
+
 # TIMING
 set SDC_FILES [list \
   func  [setting_from_env FUNC_SDC $FLOW_ROOT/constraints/func.sdc] \

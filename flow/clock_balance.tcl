@@ -1,0 +1,841 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $NUM_CORES
+file mkdir $REPORTS_DIR
+read_libraries
+read_db $RESULTS_DIR/5_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_wire_values
+
+# PARASITICS AT SS
+set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set MAX_RULES $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre
+define_process_corner -ext_model_index 0 max
+extract_parasitics -ext_model_file $MAX_RULES
+write_spef $RESULTS_DIR/balance_max.spef
+read_spef -name max $RESULTS_DIR/balance_max.spef
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc -mode func [dict get $SDC_FILES func]
+define_scene ss_func -mode func -liberty [concat [list [dict get $CORNER_LIBS ss]] $ADDITIONAL_LIBS] -spef max
+read_mode_constraints func
+read_spef -name max $RESULTS_DIR/balance_max.spef
+
+# LEAF CELLS
+# A leaf cell is the buffer or inverter that drives register or SRAM clock
+# pins of clk_core. The delay cells in front of it are the buffers that drive
+# nothing but the next cell towards it and stand within BALANCE_REACH of it.
+# Sinks driven by any other cell count in the figures but are not moved.
+array set buffer_master {}
+proc cell_kind {inst} {
+  global buffer_master
+  set master [[$inst getMaster] getName]
+  if {![info exists buffer_master($master)]} {
+    set cell [get_lib_cells -quiet */$master]
+    set buffer_master($master) [expr {$cell eq "" ? "other" : ([get_property $cell is_buffer] ? "buffer" \
+      : ([get_property $cell is_inverter] ? "inverter" : "other"))}]
+  }
+  return $buffer_master($master)
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Delay cells from the leaf cell upstream.
+proc front_cells {leaf} {
+  global BALANCE_REACH
+  set reach [ord::microns_to_dbu $BALANCE_REACH]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set cells {}
+  set down [input_of $leaf]
+  while {1} {
+    set net [$down getNet]
+    if {$net eq "NULL" || [$net getBTermCount] > 0 || [llength [signal_loads $net]] != 1} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [cell_kind [$driver getInst]] ne "buffer"} {
+      break
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+      break
+    }
+    lappend cells $inst
+    set down [input_of $inst]
+  }
+  return $cells
+}
+
+# The clock stage marks its cells dont_touch, which also forbids edits here.
+# The mark is taken off every leaf cell, its delay cells and their nets for
+# the stage, and put back at its end, on the new delay cells too.
+set released [dict create]
+proc release_leaves {} {
+  global block leaf_sinks released
+  foreach name [array names leaf_sinks] {
+    set leaf [$block findInst $name]
+    foreach inst [concat [list $leaf] [front_cells $leaf]] {
+      foreach {kind object} [list inst $inst net [[input_of $inst] getNet] net [[output_of $inst] getNet]] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+          dict set released $kind [$object getName] 1
+        }
+      }
+    }
+  }
+}
+
+proc late_arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
+proc late_slew {pin} {
+  return [get_property $pin slew_max_rise]
+}
+
+# Sinks of clk_core grouped by the leaf cell that drives them, in leaf_sinks,
+# and the sinks of other cells in fixed_sinks.
+proc find_leaves {} {
+  global leaf_sinks fixed_sinks
+  array unset leaf_sinks
+  array set leaf_sinks {}
+  set fixed_sinks {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [cell_kind [$driver getInst]] in {buffer inverter}} {
+      lappend leaf_sinks([[$driver getInst] getName]) $pin
+    } else {
+      lappend fixed_sinks $pin
+    }
+  }
+}
+
+proc leaf_window {name} {
+  global leaf_sinks
+  set times [lmap pin $leaf_sinks($name) {late_arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Insertion and skew over every sink of clk_core.
+proc clock_figures {} {
+  global leaf_sinks fixed_sinks
+  set pins $fixed_sinks
+  foreach name [array names leaf_sinks] {
+    lappend pins {*}$leaf_sinks($name)
+  }
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $pins {
+    set time [late_arrival $pin]
+    if {$time < $earliest} {
+      set earliest $time
+      set first $pin
+    }
+    if {$time > $latest} {
+      set latest $time
+      set last $pin
+    }
+  }
+  return [list $latest [expr {$latest - $earliest}] [llength $pins] [get_full_name $first] [get_full_name $last]]
+}
+
+proc report_clock {stage} {
+  global leaf_sinks fixed_sinks
+  lassign [clock_figures] insertion skew count first last
+  puts [format "balance %s: insertion %.3f ns, skew %.3f ns at ss over %d sinks, %d leaf cells, %d sinks on other cells" \
+    $stage $insertion $skew $count [array size leaf_sinks] [llength $fixed_sinks]]
+  puts "balance $stage: earliest $first, latest $last"
+  puts [format "balance %s: func at ss setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# FREE SITES
+# A new or widened delay cell takes the free sites nearest its leaf cell
+# before it is timed, so that the timer sees the wire that it will have. Left
+# to the legalizer, cells landed up to 40 um away, and leaves up to 0.2 ns
+# later than predicted. The map holds the taken spans of every row; tie cells
+# and new cells count a site wider on each side, and soft blockages, which
+# hold leaf cells too, are free.
+proc build_site_map {} {
+  global block site_spans site_rows row_base row_height site_width
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]
+  }]]
+  set first [lindex [$block getRows] 0]
+  set site_width [[$first getSite] getWidth]
+  set row_height [[$first getSite] getHeight]
+  set row_base [lindex $rows 0 0]
+  set site_rows {}
+  foreach row $rows {
+    if {[lindex $row 0] != $row_base + [llength $site_rows] * $row_height} {
+      error "rows are not contiguous at y [lindex $row 0]"
+    }
+    lappend site_rows [lrange $row 1 end]
+  }
+  array unset site_spans
+  for {set index 0} {$index < [llength $site_rows]} {incr index} {
+    set site_spans($index) {}
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? $site_width : 0}]
+    set box [$inst getBBox]
+    add_span [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      add_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach index [array names site_spans] {
+    set site_spans($index) [merge_spans $site_spans($index)]
+  }
+}
+
+proc add_span {x0 y0 x1 y1} {
+  global site_spans site_rows row_base row_height
+  set first [expr {max(0, ($y0 - $row_base) / $row_height)}]
+  set last [expr {min([llength $site_rows] - 1, ($y1 - $row_base - 1) / $row_height)}]
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend site_spans($index) [list $x0 $x1]
+  }
+}
+
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# Nearest free place for a cell of the given width, with a free site on
+# each side, in the row at y or up to three rows above or below, and within
+# BALANCE_REACH. Returns {x y orient}, or nothing.
+proc find_spot {x y width} {
+  global site_spans site_rows row_base row_height site_width BALANCE_REACH
+  set target_row [expr {round(double($y - $row_base) / $row_height)}]
+  set best {}
+  for {set index [expr {$target_row - 3}]} {$index <= $target_row + 3} {incr index} {
+    if {$index < 0 || $index >= [llength $site_rows]} {
+      continue
+    }
+    lassign [lindex $site_rows $index] row_x0 row_x1 orient
+    set row_y [expr {$row_base + $index * $row_height}]
+    set gap_start $row_x0
+    foreach span [concat $site_spans($index) [list [list $row_x1 $row_x1]]] {
+      lassign $span span_x0 span_x1
+      set low [expr {$row_x0 + (($gap_start + $site_width - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+      set high [expr {$row_x0 + (($span_x0 - $site_width - $width - $row_x0) / $site_width) * $site_width}]
+      if {$high >= $low} {
+        set spot [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
+        set spot [expr {min(max($spot, $low), $high)}]
+        set distance [expr {abs($spot - $x) + abs($row_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $spot $row_y $orient]
+        }
+      }
+      set gap_start [expr {max($gap_start, $span_x1)}]
+    }
+  }
+  if {![llength $best] || [lindex $best 0] > [ord::microns_to_dbu $BALANCE_REACH]} {
+    return {}
+  }
+  return [lrange $best 1 end]
+}
+
+proc take_spot {x y width} {
+  global site_spans row_base row_height site_width
+  set index [expr {($y - $row_base) / $row_height}]
+  lappend site_spans($index) [list [expr {$x - $site_width}] [expr {$x + $width + $site_width}]]
+  set site_spans($index) [merge_spans $site_spans($index)]
+}
+
+# TRIAL EDITS
+# An edit is a list of steps: size INST OLD NEW, place INST X Y ORIENT OLD_X
+# OLD_Y OLD_ORIENT, add LEAF MASTER NAME X Y ORIENT (a delay cell right in
+# front of the leaf cell) and remove INST. A trial removal only unhooks the
+# cell and keeps its output net, so that the wires that stay are not lost; a
+# committed one deletes both. Committed edits collect the nets whose wires
+# must be laid again in touched_nets.
+set touched_nets [dict create]
+set removed [dict create]
+
+proc touch {net} {
+  global touched_nets
+  if {$net ne "NULL"} {
+    dict set touched_nets [$net getName] 1
+  }
+}
+
+proc apply_step {step commit} {
+  global block db removed
+  switch [lindex $step 0] {
+    size {
+      lassign $step kind name old new
+      [$block findInst $name] swapMaster [$db findMaster $new]
+    }
+    place {
+      lassign $step kind name x y orient
+      set inst [$block findInst $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+    add {
+      lassign $step kind leaf_name master name x y orient
+      set input [input_of [$block findInst $leaf_name]]
+      set net [$input getNet]
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      $new_net setSigType CLOCK
+      [input_of $inst] connect $net
+      $input disconnect
+      $input connect $new_net
+      [output_of $inst] connect $new_net
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {$commit} {
+        touch $net
+      }
+    }
+    remove {
+      set inst [$block findInst [lindex $step 1]]
+      set input [input_of $inst]
+      set net_in [$input getNet]
+      set net_out [[output_of $inst] getNet]
+      set down [lindex [signal_loads $net_out] 0]
+      $down disconnect
+      $down connect $net_in
+      if {$commit} {
+        # Antenna diodes of the removed net stay on the joined one.
+        foreach iterm [$net_out getITerms] {
+          if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            $iterm disconnect
+            $iterm connect $net_in
+          }
+        }
+        touch $net_in
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net_out
+      } else {
+        $input disconnect
+        dict set removed [$inst getName] [list $down $net_in $net_out]
+      }
+    }
+  }
+}
+
+proc undo_step {step} {
+  global block db removed
+  switch [lindex $step 0] {
+    size {
+      lassign $step kind name old new
+      [$block findInst $name] swapMaster [$db findMaster $old]
+    }
+    place {
+      lassign $step kind name x y orient old_x old_y old_orient
+      set inst [$block findInst $name]
+      $inst setOrient $old_orient
+      $inst setLocation $old_x $old_y
+    }
+    add {
+      lassign $step kind leaf_name master name
+      set inst [$block findInst $name]
+      set net [[input_of $inst] getNet]
+      set new_net [[output_of $inst] getNet]
+      set input [input_of [$block findInst $leaf_name]]
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $new_net
+    }
+    remove {
+      set name [lindex $step 1]
+      lassign [dict get $removed $name] down net_in net_out
+      $down disconnect
+      $down connect $net_out
+      [input_of [$block findInst $name]] connect $net_in
+      dict unset removed $name
+    }
+  }
+}
+
+proc apply_edit {edit {commit 0}} {
+  foreach step $edit {
+    apply_step $step $commit
+  }
+}
+
+proc undo_edit {edit} {
+  foreach step [lreverse $edit] {
+    undo_step $step
+  }
+}
+
+# LEAF SEARCH
+# A leaf's latest sink is predicted from its extracted value plus the change
+# of the delay from the input of its first delay cell to its sinks, which the
+# timer takes from the Liberty at each cell's actual load and input slew.
+# The chain of single buffers above the leaf is followed up to the net that
+# it shares with other leaves, and that net is left out of the change: a new
+# pin on it makes the timer estimate the whole net, which would move every
+# prediction by the estimate's error.
+proc chain_entry {leaf} {
+  set down [input_of $leaf]
+  while {1} {
+    set net [$down getNet]
+    if {$net eq "NULL" || [$net getBTermCount] > 0 || [llength [signal_loads $net]] != 1} {
+      return $down
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [cell_kind [$driver getInst]] ne "buffer"} {
+      return $down
+    }
+    set down [input_of [$driver getInst]]
+  }
+}
+
+proc leaf_delay {leaf_name} {
+  global block leaf_sinks
+  set leaf [$block findInst $leaf_name]
+  set cells [front_cells $leaf]
+  set entry [sta::db_to_sta_pin [chain_entry $leaf]]
+  set latest [lindex [leaf_window $leaf_name] 1]
+  set slew 0.0
+  foreach inst [concat [list $leaf] [lrange $cells 0 end-1]] {
+    set slew [expr {max($slew, [late_slew [sta::db_to_sta_pin [input_of $inst]]])}]
+  }
+  foreach pin $leaf_sinks($leaf_name) {
+    set slew [expr {max($slew, [late_slew $pin])}]
+  }
+  return [list [expr {$latest - [late_arrival $entry]}] $slew]
+}
+
+# A leaf past the top costs four times its miss.
+proc edit_cost {predicted added} {
+  global balance_top balance_target BALANCE_CELL_COST
+  return [expr {abs($predicted - $balance_target) + 4.0 * max(0.0, $predicted - $balance_top) + $BALANCE_CELL_COST * $added}]
+}
+
+# A size edit that widens a cell moves it to the free sites nearest the
+# leaf cell.
+proc size_edit {inst master leaf} {
+  global db
+  set old [[$inst getMaster] getName]
+  set width [[$db findMaster $master] getWidth]
+  if {$width <= [[$inst getMaster] getWidth]} {
+    return [list [list size [$inst getName] $old $master]]
+  }
+  lassign [$leaf getLocation] x y
+  set spot [find_spot $x $y $width]
+  if {![llength $spot]} {
+    return {}
+  }
+  return [list [list size [$inst getName] $old $master] \
+    [list place [$inst getName] {*}$spot {*}[$inst getLocation] [$inst getOrient]]]
+}
+
+# Edits that can be tried from the present state of one leaf. A leaf cell
+# only gets narrower, so that its sinks keep their wires, and cells added in
+# this search are not edited again.
+proc edit_choices {leaf_name name fresh} {
+  global block db BALANCE_CELLS BALANCE_LEAF_CELLS
+  set leaf [$block findInst $leaf_name]
+  set choices {}
+  set master [[$leaf getMaster] getName]
+  if {$master in $BALANCE_LEAF_CELLS} {
+    foreach other $BALANCE_LEAF_CELLS {
+      if {$other ne $master && [[$db findMaster $other] getWidth] <= [[$leaf getMaster] getWidth]} {
+        lappend choices [size_edit $leaf $other $leaf]
+      }
+    }
+  }
+  foreach inst [front_cells $leaf] {
+    if {[$inst getName] in $fresh} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach other $BALANCE_CELLS {
+      if {$other ne $master} {
+        lappend choices [size_edit $inst $other $leaf]
+      }
+    }
+    lappend choices [list [list remove [$inst getName]]]
+  }
+  lassign [$leaf getLocation] x y
+  foreach master $BALANCE_CELLS {
+    set spot [find_spot $x $y [[$db findMaster $master] getWidth]]
+    if {[llength $spot]} {
+      lappend choices [list [list add $leaf_name $master $name {*}$spot]]
+    }
+  }
+  return [lsearch -all -inline -not -exact $choices {}]
+}
+
+# Greedy search: the best single edit is kept while it lowers the cost by 5
+# ps or more, and the sites that it takes are reserved. Returns the edits and the predicted
+# latest sink; the leaf is left as found.
+proc plan_leaf {leaf_name latest} {
+  global block db BALANCE_STEPS BALANCE_MAX_SLEW balance_cell_count
+  lassign [leaf_delay $leaf_name] base_delay base_slew
+  set slew_bound [expr {max($BALANCE_MAX_SLEW, $base_slew)}]
+  set edits {}
+  set fresh {}
+  set predicted $latest
+  set cost [edit_cost $predicted 0]
+  for {set step 0} {$step < $BALANCE_STEPS} {incr step} {
+    set name [format "clock_balance_%d" [expr {$balance_cell_count + [llength $fresh] + 1}]]
+    set best {}
+    foreach edit [edit_choices $leaf_name $name $fresh] {
+      apply_edit $edit
+      lassign [leaf_delay $leaf_name] delay slew
+      undo_edit $edit
+      if {$slew > $slew_bound} {
+        continue
+      }
+      set try_added [expr {[llength $fresh] + ([lindex $edit 0 0] eq "add")}]
+      set try_predicted [expr {$latest + $delay - $base_delay}]
+      set try_cost [edit_cost $try_predicted $try_added]
+      if {![llength $best] || $try_cost < [lindex $best 0]} {
+        set best [list $try_cost $edit $try_predicted]
+      }
+    }
+    if {![llength $best] || [lindex $best 0] > $cost - 0.005} {
+      break
+    }
+    lassign $best cost edit predicted
+    apply_edit $edit
+    lappend edits $edit
+    foreach item $edit {
+      switch [lindex $item 0] {
+        add {
+          lassign $item kind leaf master new_name x y
+          take_spot $x $y [[$db findMaster $master] getWidth]
+          lappend fresh $new_name
+        }
+        place {
+          lassign $item kind inst_name x y
+          take_spot $x $y [[[$block findInst $inst_name] getMaster] getWidth]
+        }
+      }
+    }
+  }
+  foreach edit [lreverse $edits] {
+    undo_edit $edit
+  }
+  return [list $edits $predicted [llength $fresh]]
+}
+
+# Latest sink of a leaf with every delay cell in front taken out.
+proc leaf_floor {leaf_name latest} {
+  global block
+  set edit [lmap inst [front_cells [$block findInst $leaf_name]] {list remove [$inst getName]}]
+  if {![llength $edit]} {
+    return $latest
+  }
+  lassign [leaf_delay $leaf_name] base_delay
+  apply_edit $edit
+  lassign [leaf_delay $leaf_name] delay
+  undo_edit $edit
+  return [expr {$latest + $delay - $base_delay}]
+}
+
+# DETAILED ROUTE AND CHECK
+proc route_in_detail {} {
+  global MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPORTS_DIR drc_count
+  detailed_route \
+    -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER \
+    -output_drc $REPORTS_DIR/balance_drc.rpt \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -bridge_antennas \
+    -verbose 1
+  drt::check_drc -output_file $REPORTS_DIR/balance_check_drc.rpt
+  set drc_count 0
+  set channel [open $REPORTS_DIR/balance_check_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match -nocase "*violation type*" $line]} {
+      incr drc_count
+    }
+  }
+  close $channel
+  if {$drc_count == 0 && [file size $REPORTS_DIR/balance_check_drc.rpt] > 0} {
+    error "cannot count the violations in $REPORTS_DIR/balance_check_drc.rpt"
+  }
+  if {$drc_count > 0} {
+    puts "balance route: $drc_count detailed route violations"
+    error "the router left $drc_count violations, see $REPORTS_DIR/balance_check_drc.rpt"
+  }
+}
+
+# BEFORE
+find_leaves
+release_leaves
+report_clock before
+array set first_window {}
+foreach name [array names leaf_sinks] {
+  set first_window($name) [leaf_window $name]
+}
+array set leaf_edits {}
+set balance_cell_count 0
+set drc_count 0
+set routed 0
+
+# ROUNDS
+# Each round measures every leaf on the present extraction, sets the top to
+# the latest sink that no leaf edit can bring earlier and the target
+# BALANCE_SLACK below it, and moves every leaf that lands more than
+# BALANCE_WINDOW before the top, or after it, as near the target as its
+# edits reach. The changed nets are routed before the next measurement.
+for {set round 1} {$round <= $BALANCE_ROUNDS} {incr round} {
+  set windows [dict create]
+  foreach name [lsort -dictionary [array names leaf_sinks]] {
+    dict set windows $name [leaf_window $name]
+  }
+  set balance_top -1e9
+  foreach pin $fixed_sinks {
+    set time [late_arrival $pin]
+    if {$time > $balance_top} {
+      set balance_top $time
+      set top_name [get_full_name $pin]
+    }
+  }
+  dict for {name window} $windows {
+    set time [leaf_floor $name [lindex $window 1]]
+    if {$time > $balance_top} {
+      set balance_top $time
+      set top_name $name
+    }
+  }
+  set balance_target [expr {$balance_top - $BALANCE_SLACK}]
+
+  # PLANS
+  build_site_map
+  set plans {}
+  set early 0
+  set late 0
+  dict for {name window} $windows {
+    set latest [lindex $window 1]
+    if {$latest >= $balance_top - $BALANCE_WINDOW && $latest <= $balance_top + 0.001} {
+      continue
+    }
+    incr [expr {$latest < $balance_top ? "early" : "late"}]
+    lassign [plan_leaf $name $latest] edits predicted added
+    if {[llength $edits]} {
+      lappend plans $name $edits $latest $predicted
+      incr balance_cell_count $added
+    }
+  }
+  puts [format "balance round %d: top %.3f ns (%s), target %.3f ns, %d leaves early and %d late, %d to change" \
+    $round $balance_top $top_name $balance_target $early $late [expr {[llength $plans] / 4}]]
+  if {![llength $plans]} {
+    break
+  }
+
+  # EDITS
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [[$inst getMaster] getWidth]]
+  }
+  global_route -start_incremental
+  set new_cells {}
+  array set kinds {size 0 add 0 remove 0}
+  foreach {name edits latest predicted} $plans {
+    set words {}
+    foreach edit $edits {
+      apply_edit $edit 1
+      set step [lindex $edit 0]
+      incr kinds([lindex $step 0])
+      switch [lindex $step 0] {
+        size {
+          lappend words [format "%s %s" [lindex $step 1] [regsub {^sky130_fd_sc_hd__} [lindex $step 3] {}]]
+        }
+        add {
+          lappend new_cells [lindex $step 3]
+          lappend words [format "+%s" [regsub {^sky130_fd_sc_hd__} [lindex $step 2] {}]]
+        }
+        remove {
+          lappend words [format "-%s" [lindex $step 1]]
+        }
+      }
+    }
+    lappend leaf_edits($name) [format "round %d %.3f to %.3f ns: %s" $round $latest $predicted [join $words ", "]]
+  }
+  puts "balance round $round: $kinds(add) delay cells added, $kinds(remove) removed, $kinds(size) cells resized"
+
+  # LEGALIZATION
+  # The edits placed every new and grown cell on free sites, so the
+  # legalizer should find nothing to move. All other cells are locked, and
+  # new and grown cells keep a free site on each side, as in the ECO,
+  # because sky130 breaks npc.2 on some abutments.
+  set locked {}
+  set padded $new_cells
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master x y width
+    if {$master eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {[[$inst getMaster] getWidth] > $width} {
+      lappend padded $name
+    }
+  }
+  join_fences
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # INCREMENTAL ROUTE
+  # The wires of every net on a new, resized or moved cell, and of the nets
+  # that lost or gained a delay cell, are taken up.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        touch $net
+      }
+    }
+  }
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "balance round $round: [dict size $touched_nets] nets to route again"
+  set touched_nets [dict create]
+  global_route -end_incremental
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+  route_in_detail
+  set routed 1
+
+  # A new extraction goes to the timer directly: within one session it keeps
+  # the first parasitics that read_spef gave under a name.
+  extract_parasitics -for_timing -ext_model_file $MAX_RULES
+  find_leaves
+  release_leaves
+
+  # PREDICTIONS
+  set misses {}
+  foreach {name edits latest predicted} $plans {
+    lappend misses [list [expr {[lindex [leaf_window $name] 1] - $predicted}] $name]
+  }
+  set misses [lsort -real -index 0 $misses]
+  set mean [expr {[tcl::mathop::+ {*}[lmap miss $misses {lindex $miss 0}]] / [llength $misses]}]
+  lassign [lindex $misses 0] low low_name
+  lassign [lindex $misses end] high high_name
+  puts [format "balance round %d: routed minus predicted latest sink over %d leaves: mean %+.3f ns, %+.3f (%s) to %+.3f ns (%s)" \
+    $round [llength $misses] $mean $low $low_name $high $high_name]
+}
+
+# DONT_TOUCH
+foreach {kind names} $released {
+  foreach name [dict keys $names] {
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object ne "NULL"} {
+      $object setDoNotTouch 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_balance_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# ANTENNAS
+# The router's own repair covers the new wires. Where it leaves a violation,
+# the route stage's repair runs and the nets are routed again.
+if {$routed} {
+  set antenna_count [check_antennas -report_file $REPORTS_DIR/balance_antennas.rpt]
+  if {$antenna_count > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
+    set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -diode_only]
+    puts "balance route: $antenna_count antenna violations repaired with $diodes diodes"
+    check_placement
+    route_in_detail
+    set antenna_count [check_antennas -report_file $REPORTS_DIR/balance_antennas.rpt]
+    extract_parasitics -for_timing -ext_model_file $MAX_RULES
+  }
+  puts "balance route: $antenna_count antenna violations, $drc_count detailed route violations"
+} else {
+  puts "balance route: no leaf changed, the routed layout stands"
+}
+
+# AFTER
+report_clock after
+set report [open $REPORTS_DIR/balance_leaves.rpt w]
+puts $report [format "%-34s %19s %19s" "" "before, ns" "after, ns"]
+puts $report [format "%-28s %5s %9s %9s %9s %9s  %s" leaf sinks earliest latest earliest latest edits]
+foreach name [lsort -dictionary [array names leaf_sinks]] {
+  lassign $first_window($name) first_early first_late
+  lassign [leaf_window $name] earliest latest
+  set text [expr {[info exists leaf_edits($name)] ? [join $leaf_edits($name) "; "] : ""}]
+  puts $report [format "%-28s %5d %9.3f %9.3f %9.3f %9.3f  %s" $name [llength $leaf_sinks($name)] \
+    $first_early $first_late $earliest $latest $text]
+}
+close $report
+
+# RESULTS
+write_db $RESULTS_DIR/5_balance.odb
+write_def $RESULTS_DIR/5_balance.def
