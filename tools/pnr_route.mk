@@ -14,7 +14,8 @@ ROUTE_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTE_MODES    := func shift
 
 ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/4_cts.odb
-ECO_INPUTS   := flow/settings.tcl flow/eco.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+BALANCE_INPUTS := flow/settings.tcl flow/clock_balance.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+ECO_INPUTS   := flow/settings.tcl flow/eco.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_balance.odb
 FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_eco.odb
 
 # GDS MERGE
@@ -30,9 +31,10 @@ FINAL_FILES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).v 
                $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/$(TOP).$(corner).spef $(PNR_DIR)/$(TOP).$(corner).lib) \
                $(PNR_DIR)/$(TOP).gds
 
-.PHONY: route eco final
+.PHONY: route balance balance-bad eco final
 
 route: $(PNR_DIR)/5_route.odb
+balance: $(PNR_DIR)/5_balance.odb
 eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/$(TOP).gds
 
@@ -58,7 +60,10 @@ endef
 $(ROUTE_SUMS)/route.sum: pnr-force $(PNR_DIR)/4_cts.odb $(ROUTE_VIEWS)
 	$(call route_checksum,$(ROUTE_INPUTS))
 
-$(ROUTE_SUMS)/eco.sum: pnr-force $(PNR_DIR)/5_route.odb $(ROUTE_VIEWS)
+$(ROUTE_SUMS)/balance.sum: pnr-force $(PNR_DIR)/5_route.odb $(ROUTE_VIEWS)
+	$(call route_checksum,$(BALANCE_INPUTS))
+
+$(ROUTE_SUMS)/eco.sum: pnr-force $(PNR_DIR)/5_balance.odb $(ROUTE_VIEWS)
 	$(call route_checksum,$(ECO_INPUTS))
 
 $(ROUTE_SUMS)/final.sum: pnr-force $(PNR_DIR)/5_eco.odb $(ROUTE_VIEWS)
@@ -69,11 +74,37 @@ $(PNR_DIR)/5_route.odb: $(ROUTE_SUMS)/route.sum
 	$(call route_session,route,,5_route,$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def)
 	@grep -h "^global route overflow\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_route.log
 
+# CLOCK BALANCE ON THE ROUTED LAYOUT
+# The leaf cells are brought together on the extraction of the routed layout,
+# and the nets that changed are routed again.
+$(PNR_DIR)/5_balance.odb: $(ROUTE_SUMS)/balance.sum
+	$(call route_session,clock_balance,,5_balance,$(PNR_DIR)/5_balance.odb $(PNR_DIR)/5_balance.def)
+	@grep -h "^balance " $(ROUTE_LOGS)/5_balance.log
+
+# The stage must stop where the router leaves violations: here the routed
+# layout with a met1 obstruction over one leaf cell.
+BALANCE_BAD_DIR := $(PNR_DIR)/balance_bad
+
+balance-bad: $(PNR_DIR)/5_route.odb $(ROUTE_VIEWS)
+	@mkdir -p $(BALANCE_BAD_DIR) $(ROUTE_LOGS)
+	@SOURCE_ODB=$(abspath $(PNR_DIR)/5_route.odb) BAD_ODB=$(abspath $(BALANCE_BAD_DIR)/5_route.odb) \
+	  $(ROUTE_TOOL) -no_init -exit tests/cases/bad_balance_route.tcl > $(ROUTE_LOGS)/balance_bad_make.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_LOGS)/balance_bad_make.log; exit 1; }
+	@if RESULTS_DIR=$(abspath $(BALANCE_BAD_DIR)) NUM_CORES=$(ROUTE_THREADS) $(ROUTE_TOOL) -no_init -threads $(ROUTE_THREADS) \
+	    -exit flow/clock_balance.tcl > $(ROUTE_LOGS)/balance_bad.log 2>&1; then \
+	  echo "the clock balance passed a layout with an obstruction over a leaf cell"; exit 1; \
+	fi
+	@rm -f $(BALANCE_BAD_DIR)/5_route.odb $(BALANCE_BAD_DIR)/balance_max.spef
+	@grep -q "^balance route: [1-9][0-9]* detailed route violations" $(ROUTE_LOGS)/balance_bad.log \
+	  || { tail -n 20 $(ROUTE_LOGS)/balance_bad.log; echo "the router's violations were not found"; exit 1; }
+	@echo "the clock balance stopped on the router's violations as it should:"
+	@grep -h "^balance route\|^Error" $(ROUTE_LOGS)/balance_bad.log
+
 # TIMING ECO ON THE ROUTED LAYOUT
 # Four rounds, each in a session of its own, each from a fresh extraction of
 # the one before.
 $(PNR_DIR)/5_eco.odb: $(ROUTE_SUMS)/eco.sum
-	$(call route_session,eco,ECO_FROM=5_route ECO_TO=5_eco_1,5_eco_1,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_1.odb)
+	$(call route_session,eco,ECO_FROM=5_balance ECO_TO=5_eco_1,5_eco_1,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_1.odb)
 	$(call route_session,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco_2,5_eco_2,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_2.odb)
 	$(call route_session,eco,ECO_FROM=5_eco_2 ECO_TO=5_eco_3,5_eco_3,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_3.odb)
 	$(call route_session,eco,ECO_FROM=5_eco_3 ECO_TO=5_eco,5_eco_4,$(PNR_DIR)/5_eco.odb)
