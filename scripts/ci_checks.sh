@@ -62,6 +62,9 @@ layout_lane() {
   step own_checks_bad make own-checks-bad
   step route make route
   [ "$(cat build/ci/route.status)" = pass ] || return
+  step balance make balance
+  [ "$(cat build/ci/balance.status)" = pass ] || return
+  step balance_bad make balance-bad
   step eco make eco
   [ "$(cat build/ci/eco.status)" = pass ] || return
   step final make final
