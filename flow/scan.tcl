@@ -10,6 +10,17 @@ add_global_connection -net $POWER_NET -inst_pattern .* -pin_pattern {^(VPWR|VPB)
 add_global_connection -net $GROUND_NET -inst_pattern .* -pin_pattern {^(VGND|VNB)$} -ground
 global_connect
 
+# REPAIR
+# Each flip-flop's output net now also reaches the next scan input, so the
+# loads are repaired again. Run 19 read -1.39 ns here without it, behind an
+# sdfxtp_1 at 2.65 ns from clock to output.
+read_timing_scenes {ss ff}
+set_wire_values
+set_dont_use $DONT_USE_CELLS
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
+
 # LEGALIZATION
 join_fences
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -17,9 +28,6 @@ detailed_placement
 check_placement
 
 # TIMING
-read_timing_scenes {ss ff}
-set_wire_values
-set_dont_use $DONT_USE_CELLS
 estimate_parasitics -placement
 report_stage_timing scan
 
