@@ -93,9 +93,16 @@ if {$GPL_ROUTABILITY_DRIVEN} {
 }
 global_placement {*}$placement_options -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
+# CORE RESET TREE
+# Left to repair, the core reset became a chain of 30 buffers (7.6 ns at ss).
+# The ring reset has 105 pins on a 100 ns clock and stays with repair.
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_tree u_rst_sync_core reset_core
+
 # DESIGN REPAIR
-# A fanout limit for the flow alone turns the resets, scan_en and test_mode,
-# which reach thousands of flip-flops, into buffer trees.
+# A fanout limit for the flow alone turns scan_en, test_mode and the ring
+# reset, which reach many flip-flops, into buffer trees. The core reset tree
+# is dont_touch.
 foreach mode $TIMING_MODES {
   set_mode $mode
   set_max_fanout $MAX_FANOUT [current_design]
@@ -111,6 +118,7 @@ join_fences
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
+report_reset_tree_places reset_core
 report_design_area
 
 # PLACEMENT DENSITY MAP

@@ -190,6 +190,26 @@ set GATE_TAPS {
 }
 set DENSITY_BIN 50
 
+# RESET TREE
+# The core reset reaches 4,303 reset pins over the whole die from a driver
+# at the middle of the south edge, up to 2,500 um away. Leaves take up to
+# MAX_FANOUT pins within 200 um, so that repair finds no fanout to mend
+# below them. Each level above takes a few cells of the level below within a
+# wider span (um). One buffer at the slow corner drives about 1,000 um of
+# wire within the slew limit, so the path from the driver to the far leaves
+# needs the three levels above the mids. These start at buf_16. With buf_8
+# there, the noise estimate of repair gave four nets of the tree a glitch of
+# over 0.6 of the supply, the worst on a root net reaching 910 um.
+set RESET_TREE_LEVELS {
+  24 200  sky130_fd_sc_hd__buf_8
+  8  600  sky130_fd_sc_hd__buf_8
+  4  1000 sky130_fd_sc_hd__buf_16
+  2  2500 sky130_fd_sc_hd__buf_16
+}
+set RESET_ROOT_FANOUT 2
+set RESET_ROOT_CELL sky130_fd_sc_hd__buf_16
+set RESET_MAX_SLEW 0.5      ;# ns at ss, below the design limit of 0.75 ns
+
 # CLOCK TREE
 # A trunk buffer at the slow corner takes about 0.35 ns plus its wire, so the
 # trunk has one stage a run, each buffer at the start of the wire that it
