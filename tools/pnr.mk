@@ -14,7 +14,7 @@ PNR_VIEWS   := $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/vie
 
 PNR_FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl $(PNR_NETLIST) $(PNR_VIEWS)
 PNR_PDN_INPUTS       := flow/settings.tcl flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
-PNR_PLACE_INPUTS     := flow/settings.tcl flow/place.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
+PNR_PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/reset_tree.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
 PNR_SCAN_INPUTS      := flow/settings.tcl flow/scan.tcl flow/scan_stitch.tcl $(PNR_SDC) $(PNR_DIR)/3_place.odb
 PNR_CTS_INPUTS       := flow/settings.tcl flow/cts.tcl $(PNR_SDC) $(PNR_DIR)/3_scan.odb
 
@@ -69,7 +69,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_SUMS)/pdn.sum
 
 $(PNR_DIR)/3_place.odb: $(PNR_SUMS)/place.sum
 	$(call pnr_stage,place,3_place)
-	@grep -h "^placement density\|^global route overflow\|^timing \|^fanout tree" $(PNR_LOGS)/3_place.log
+	@grep -h "^reset tree\|^placement density\|^global route overflow\|^timing \|^fanout tree" $(PNR_LOGS)/3_place.log
 
 # The scan stage also writes place.def, the stitched placement that the
 # floorplan check and the early sign-off read.
