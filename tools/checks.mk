@@ -1,7 +1,8 @@
 # OWN CHECKS
-# Clock arrivals and gating share in openroad, scan shift and the four-state
-# reset run in Poppy. Every check has a target on a broken input from
-# tests/cases/ that must fail, and fail for the reason that was built in.
+# Clock arrivals, reset recovery and removal, and gating share in openroad,
+# scan shift and the four-state reset run in Poppy. Every check has a target
+# on a broken input from tests/cases/ that must fail, and fail for the reason
+# that was built in.
 CHECKS_DIR      := $(BUILD)/checks
 CHECKS_THREADS  := 4
 CHECKS_OPENROAD := openroad -no_init -threads $(CHECKS_THREADS) -exit
@@ -19,15 +20,24 @@ CLOCK_SPEF ?=
 # own extraction, where CLOCK_SPEF gives every corner the same one.
 CLOCK_SPEF_PATTERN ?=
 clock_spef = $(if $(CLOCK_SPEF_PATTERN),$(subst %,$(1),$(CLOCK_SPEF_PATTERN)),$(CLOCK_SPEF))
+# The reset report reads the final layout by default. For a placed DEF,
+# give RESET_CLOCKS=ideal, because its clocks have no tree yet.
+RESET_DEF ?= $(BUILD)/pnr/cordelia_tcc.def
+RESET_SPEF ?=
+RESET_SPEF_PATTERN ?=
+RESET_CLOCKS ?= propagated
+RESET_CORNERS := ss_100C_1v60 ff_n40C_1v95
+reset_spef = $(if $(RESET_SPEF_PATTERN),$(subst %,$(1),$(RESET_SPEF_PATTERN)),$(RESET_SPEF))
+RESET_BAD_SOURCE ?= $(BUILD)/pnr/3_place.def
 GATED_INPUT ?= $(firstword $(wildcard $(BUILD)/pnr/cordelia_tcc.def $(BUILD)/pnr/4_cts.def) $(BUILD)/synth/cordelia_tcc.v)
 SCAN_NETLIST ?= $(BUILD)/pnr/cordelia_tcc.v
 RESET_X_NETLIST ?= $(BUILD)/synth/cordelia_tcc.v
 
 .PHONY: clock-report clock-report-bad gated-share gated-share-bad scan-shift scan-shift-small \
-        scan-shift-bad reset-x reset-x-bad own-checks own-checks-bad
+        scan-shift-bad reset-x reset-x-bad reset-report reset-report-bad own-checks own-checks-bad
 
-own-checks: clock-report gated-share scan-shift reset-x
-own-checks-bad: clock-report-bad gated-share-bad scan-shift-small scan-shift-bad reset-x-bad
+own-checks: clock-report gated-share scan-shift reset-x reset-report
+own-checks-bad: clock-report-bad gated-share-bad scan-shift-small scan-shift-bad reset-x-bad reset-report-bad
 
 # CLOCK ARRIVALS
 # One openroad session a corner, because several corners in one session mix
@@ -57,6 +67,40 @@ clock-report-bad: $(CHECKS_VIEWS)
 	  || { echo "u_gate_fe0 is not the late gate"; exit 1; }
 	@echo "the clock report failed the delayed gate as it should:"
 	@grep -E "^FAIL|^  fe0 " $(CHECKS_DIR)/bad/clock.log
+
+# RESET RECOVERY AND REMOVAL
+# Recovery at ss and removal at ff by region, one openroad session a corner.
+reset-report: $(CHECKS_VIEWS)
+	$(call checks_need,$(RESET_DEF) $(foreach corner,$(RESET_CORNERS),$(call reset_spef,$(corner))))
+	@mkdir -p $(CHECKS_DIR)/reset
+	@failed=0; for corner in $(RESET_CORNERS); do \
+	  RESET_DEF=$(abspath $(RESET_DEF)) RESET_SPEF=$(abspath $(call reset_spef,$$corner)) CORNER=$$corner \
+	  RESET_CLOCKS=$(RESET_CLOCKS) $(CHECKS_OPENROAD) scripts/reset_report.tcl > $(CHECKS_DIR)/reset/$$corner.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(PASS|FAIL|reset|  )' $(CHECKS_DIR)/reset/$$corner.log || tail -n 20 $(CHECKS_DIR)/reset/$$corner.log; \
+	done; \
+	echo "reset report: $$failed of $(words $(RESET_CORNERS)) corners failed"; [ $$failed -eq 0 ]
+
+# The broken copy has the buffer above the first reset pin of g_group[1] cut
+# from its driver, so exactly that region must fail, on its untimed pins.
+reset-report-bad: $(CHECKS_VIEWS)
+	$(call checks_need,$(RESET_BAD_SOURCE))
+	@mkdir -p $(CHECKS_DIR)/bad
+	SOURCE_DEF=$(abspath $(RESET_BAD_SOURCE)) BAD_DEF=$(abspath $(CHECKS_DIR)/bad/reset.def) \
+	  $(CHECKS_OPENROAD) tests/cases/bad_reset_tree.tcl > $(CHECKS_DIR)/bad/reset_make.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/bad/reset_make.log; exit 1; }
+	@if RESET_DEF=$(abspath $(CHECKS_DIR)/bad/reset.def) RESET_CLOCKS=ideal CORNER=ss_100C_1v60 \
+	    $(CHECKS_OPENROAD) scripts/reset_report.tcl > $(CHECKS_DIR)/bad/reset.log 2>&1; then \
+	  echo "the reset report passed a layout with a reset buffer cut from its driver"; exit 1; \
+	fi
+	@grep -q '^FAIL recovery g_group\[1\] .* have no recovery check' $(CHECKS_DIR)/bad/reset.log \
+	  || { tail -n 20 $(CHECKS_DIR)/bad/reset.log; echo "the cut buffer was not found"; exit 1; }
+	@if [ $$(grep -c '^FAIL' $(CHECKS_DIR)/bad/reset.log) -ne 1 ]; then \
+	  grep '^FAIL' $(CHECKS_DIR)/bad/reset.log; echo "regions other than g_group[1] failed"; exit 1; \
+	fi
+	@echo "the reset report failed the cut buffer as it should:"
+	@grep -h '^bad_reset_tree' $(CHECKS_DIR)/bad/reset_make.log
+	@grep '^FAIL' $(CHECKS_DIR)/bad/reset.log | cut -c 1-160
 
 # GATED SHARE
 gated-share: $(CHECKS_VIEWS)
