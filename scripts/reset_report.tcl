@@ -81,16 +81,22 @@ proc pin_arrival {iterm} {
   return [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
 }
 
+# Buffers, inverters and the delay cells that hold repair puts on a net.
+proc is_repeater {inst} {
+  return [regexp {^sky130_fd_sc_hd__(clk)?(buf|bufbuf|inv|invlp|dlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} \
+    [[$inst getMaster] getName]]
+}
+
 # RESET NETS
-# Each reset pin is followed up through buffers to the first net whose
-# driver is not a buffer. Returns {net driver pins levels} for each such net.
+# Each reset pin is followed up through repeaters to the first net whose
+# driver is none. Returns {net driver pins levels} for each such net.
 proc reset_nets {pins} {
   set keys {}
   foreach iterm $pins {
     set net [$iterm getNet]
     set driver [driver_of $iterm]
     set depth 0
-    while {$net ne "NULL" && $driver ne "NULL" && [is_buffer $driver]} {
+    while {$net ne "NULL" && $driver ne "NULL" && [is_repeater $driver]} {
       set input [$driver findITerm A]
       set net [$input getNet]
       set driver [driver_of $input]
@@ -120,7 +126,7 @@ proc buffers_below {net} {
     set next {}
     foreach net $level {
       foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        if {![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
           incr count
           foreach out [[$iterm getInst] getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -197,10 +203,11 @@ proc run_report {} {
   }
 
   # NETS
-  # The synchronizers' own reset pins hang on the reset ports, whose
-  # removal the constraints cut, so they may go untimed at ff.
+  # Each reset net with its buffers, delay, worst slack and the worst slew at
+  # its pins. The synchronizers' own reset pins hang on the reset ports,
+  # whose removal the constraints cut, so they may go untimed at ff.
   array set from_port {}
-  puts [format "  %-12s %-12s %6s %8s %7s %17s %9s" net driver pins buffers levels "driver to pins ns" "worst ns"]
+  puts [format "  %-12s %-12s %6s %8s %7s %17s %9s %8s" net driver pins buffers levels "driver to pins ns" "worst ns" "slew ns"]
   foreach item [lsort -integer -decreasing -index 4 [lmap item [reset_nets $pins] {concat $item [llength [lindex $item 2]]}]] {
     lassign $item net driver net_pins levels
     set start ""
@@ -217,7 +224,9 @@ proc run_report {} {
     }
     set arrivals {}
     set slacks {}
+    set slew 0.0
     foreach iterm $net_pins {
+      set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
       set arrival [pin_arrival $iterm]
       if {$arrival ne ""} {
         lappend arrivals $arrival
@@ -240,8 +249,8 @@ proc run_report {} {
     if {$driver ne "NULL"} {
       set driver_name [plain [$driver getName]]
     }
-    puts [format "  %-12s %-12s %6d %8d %7d %17s %9s" [plain [$net getName]] $driver_name [llength $net_pins] \
-      [buffers_below $net] $levels $span $net_worst]
+    puts [format "  %-12s %-12s %6d %8d %7d %17s %9s %8.3f" [plain [$net getName]] $driver_name [llength $net_pins] \
+      [buffers_below $net] $levels $span $net_worst $slew]
   }
 
   # REGIONS
