@@ -1115,7 +1115,7 @@ set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH
 repair_timing -setup -hold -setup_margin $CTS_SETUP_MARGIN -hold_margin $CTS_HOLD_MARGIN
 
 # New cells keep a site free on each side, as in the eco: a hold buffer of

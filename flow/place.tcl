@@ -86,6 +86,41 @@ for {set group_index 0} {$group_index < $LINK_GROUPS} {incr group_index} {
   puts "fence fe$group_index: $members cells"
 }
 
+# READ CAPTURE
+# The read data register of each bank stands in the read channel at the
+# bank's read pins, as the pipeline plans. Read data leaves on the falling
+# edge, so the wire to the register has half a period. Left to the placer,
+# the registers of banks 7 and 8 landed 2.5 mm away, west of the centre, and
+# their read paths missed by 2.7 ns after the ECO's first round (run 19).
+set captured 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set row_edge [expr {[$inst getOrient] eq "MX" ? "bottom" : "top"}]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register NULL
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [string match *capture_q* [[$load getInst] getName]]} {
+        set register [$load getInst]
+      }
+    }
+    if {$register eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set y [expr {$row_edge eq "top" ? [$box yMax] + [ord::microns_to_dbu $READ_CAPTURE_GAP] \
+      : [$box yMin] - [ord::microns_to_dbu $READ_CAPTURE_GAP]}]
+    fix_on_row $register [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $y]
+    incr captured
+  }
+}
+puts "read capture: $captured registers at their banks' read pins"
+
 # GLOBAL PLACEMENT
 set placement_options -timing_driven
 if {$GPL_ROUTABILITY_DRIVEN} {
@@ -109,7 +144,7 @@ foreach mode $TIMING_MODES {
 }
 set_mode [lindex $TIMING_MODES 0]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH
 report_fanout_trees
 
 # TIMING REPAIR

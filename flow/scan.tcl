@@ -18,7 +18,7 @@ read_timing_scenes {ss ff}
 set_wire_values
 set_dont_use $DONT_USE_CELLS
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH
 repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
 
 # LEGALIZATION

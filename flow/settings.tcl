@@ -176,9 +176,14 @@ set NAMED_PORT_BUFFERS {
   scan_en   sky130_fd_sc_hd__buf_4
 }
 set MAX_FANOUT 24
+# Repair puts repeaters on wires longer than this. Without a bound, a single
+# buf_4 drove 2 mm from group 3 to the timer in 1.83 ns at ss (run 19).
+set MAX_WIRE_LENGTH 600
 set PLACE_SETUP_MARGIN 0.1
 set GPL_ROUTABILITY_DRIVEN 1
 set PLACE_SEED 1
+# Read data registers stand this far into the read channel from their bank.
+set READ_CAPTURE_GAP 6
 set GATE_TAPS {
   u_gate_fe0      0.125
   u_gate_fe1      0.375
