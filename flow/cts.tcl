@@ -910,9 +910,10 @@ proc quantile {values fraction} {
 }
 
 # The SRAM read ports launch on the falling edge, so their read data has half
-# a period. Trees and leaves that clock a read port are aimed SRAM_READ_LEAD
-# before the rest, which run 18's late read clocks needed (-0.16 ns on a read
-# capture register).
+# a period. Trees and leaves that clock a read port can be aimed
+# SRAM_READ_LEAD before the rest. Run 18 needed it (-0.16 ns on a read
+# capture register 1.8 mm from its bank); with the read data registers at
+# their banks it is 0.
 proc reads_sram {iterms} {
   foreach iterm $iterms {
     if {[[$iterm getMTerm] getName] eq "clk1" && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {

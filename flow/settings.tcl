@@ -271,7 +271,7 @@ set LEAF_PAD_CELL sky130_fd_sc_hd__clkbuf_8
 set LEAF_PAD_DELAY 0.2
 set LEAF_TARGET_ROUNDS 3
 set LEAF_TARGET_QUANTILE 0.9
-set SRAM_READ_LEAD 0.15
+set SRAM_READ_LEAD 0.0
 # Leaf cells of a tree are then brought to the latest leaf of the block by
 # smaller cells, each about 0.12 ns at the slow corner.
 set LEAF_BALANCE_CELL sky130_fd_sc_hd__clkbuf_2
