@@ -9,7 +9,7 @@ set eco_from [setting_from_env ECO_FROM 5_balance]
 set eco_to [setting_from_env ECO_TO 5_eco]
 read_db $RESULTS_DIR/$eco_from.odb
 set block [ord::get_db_block]
-set_dont_use $DONT_USE_CELLS
+set_dont_use [concat $DONT_USE_CELLS $ECO_DONT_USE]
 set_wire_values
 
 # PARASITICS

@@ -233,7 +233,9 @@ set PAD_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_f
 set PAD_STAGES_CENTRE 3
 set PAD_STAGES_BRANCH 0
 set TAP_DRIVER sky130_fd_sc_hd__clkbuf_16
-set TAP_DRIVER_FANOUT 10
+# Each front-end tap driver runs 620 um along the read channel, where run 20
+# overflowed, so a driver takes up to 16 spur buffers.
+set TAP_DRIVER_FANOUT 16
 set RING_PAD_STAGES 8
 # The ring's shift clock runs 700 um south beside the west banks, which in
 # one met4 piece broke the antenna ratio, so it has two stages.
@@ -258,7 +260,9 @@ set CLONE_ROOTS 1
 set CLONE_SPAN 250
 # Spur buffers stand at the tap, each driving the wire out to a few clones.
 set SPUR_BUFFER sky130_fd_sc_hd__clkbuf_16
-set SPUR_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# A clkbuf_8 spur on a routed 0.23 pF spur gave 0.60 ns of slew and slowed its
+# clone by 0.2 ns (run 20), so every spur buffer is a clkbuf_16.
+set SPUR_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_16}
 set SPUR_FANOUT 3
 set SPUR_SPAN 400
 set SPUR_TOLERANCE 0.05
@@ -294,6 +298,9 @@ set ECO_HOLD_MARGIN 0.05
 # stage if it is still there. Run 10 left one of 2.27 ns on an SRAM read path;
 # a buffer at the 0.75 ns slew limit takes under 1 ns.
 set ECO_BUFFER_BOUND 1.2
+# Repair in the ECO uses no buffer smaller than size 4: on routed nets the
+# first round of run 20 left buf_2 cells at up to 2.3 ns.
+set ECO_DONT_USE {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
 # EXTRACTION
