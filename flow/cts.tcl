@@ -791,9 +791,10 @@ if {$ring_feed_net ne "NULL"} {
 }
 
 # RING TREE
-# The ring's registers take the same two levels below the ring mux. Each root
-# stands among its leaf cells, since a root at the mux drove a leaf 0.79 ns
-# away at ss in run 18.
+# The ring's registers take the same two levels, below a driver cell beside
+# the ring mux. Each root stands among its leaf cells, since a root at the
+# mux drove a leaf 0.79 ns away at ss in run 18, and the mux alone drove the
+# roots' wires at 1.65 ns of slew in run 20.
 set ring_sinks {}
 foreach iterm [$ring_net getITerms] {
   if {![$iterm isOutputSignal]} {
@@ -804,12 +805,15 @@ set ring_leaves {}
 foreach group [halve $ring_sinks $TREE_LEAF_FANOUT [ord::microns_to_dbu $TREE_LEAF_SPAN]] {
   lappend ring_leaves [tree_cell $TREE_CELL ring_tree_leaf_[expr {[llength $ring_leaves] + 1}] $group]
 }
-set ring_roots 0
+set ring_roots {}
 foreach group [halve $ring_leaves $TREE_ROOT_FANOUT [ord::microns_to_dbu $TREE_ROOT_SPAN]] {
-  set root [tree_cell $TREE_CELL ring_tree_root_[incr ring_roots] $group]
-  [lindex $root 0] connect $ring_net
+  lappend ring_roots [tree_cell $TREE_CELL ring_tree_root_[expr {[llength $ring_roots] + 1}] $group]
 }
-puts "tree ring_tree: [llength $ring_sinks] sinks, [llength $ring_leaves] leaf and $ring_roots root cells"
+set ring_driver [tree_cell $TREE_CELL ring_tree_driver $ring_roots]
+lassign [$ring_mux getLocation] ring_mux_x ring_mux_y
+[[lindex $ring_driver 0] getInst] setLocation $ring_mux_x $ring_mux_y
+[lindex $ring_driver 0] connect $ring_net
+puts "tree ring_tree: [llength $ring_sinks] sinks, [llength $ring_leaves] leaf and [llength $ring_roots] root cells"
 join_fences
 detailed_placement
 check_placement -verbose
