@@ -233,9 +233,9 @@ set PAD_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_f
 set PAD_STAGES_CENTRE 3
 set PAD_STAGES_BRANCH 0
 set TAP_DRIVER sky130_fd_sc_hd__clkbuf_16
-# Each front-end tap driver runs 620 um along the read channel, where run 20
-# overflowed, so a driver takes up to 16 spur buffers.
-set TAP_DRIVER_FANOUT 16
+# A tap driver with 16 spur buffers was slower (0.78 ns at 0.21 pF in run 21)
+# and left the overflow along the read channel as it was, so it takes ten.
+set TAP_DRIVER_FANOUT 10
 set RING_PAD_STAGES 8
 # The ring's shift clock runs 700 um south beside the west banks, which in
 # one met4 piece broke the antenna ratio, so it has two stages.
@@ -298,9 +298,10 @@ set ECO_HOLD_MARGIN 0.05
 # stage if it is still there. Run 10 left one of 2.27 ns on an SRAM read path;
 # a buffer at the 0.75 ns slew limit takes under 1 ns.
 set ECO_BUFFER_BOUND 1.2
-# Repair in the ECO uses no buffer smaller than size 4: on routed nets the
-# first round of run 20 left buf_2 cells at up to 2.3 ns.
-set ECO_DONT_USE {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+# Cells the ECO's repair may not use besides DONT_USE_CELLS. Barring buffers
+# under size 4 (run 21) left 62 pins over the slew limit at sign-off, against
+# three in run 20, and the slack no better, so none is barred.
+set ECO_DONT_USE {}
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
 # EXTRACTION
