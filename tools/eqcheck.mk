@@ -5,6 +5,10 @@ EQ_NETLIST ?= $(BUILD)/pnr/cordelia_tcc.v
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 3600
+# The clones of a clock gate each have a latch, which can power up apart from
+# the others, so the netlist is compared from a reset held for four rounds of
+# every clock, which also covers the three-flop reset synchronizers.
+EQ_RESET_CYCLES ?= 4
 EQ_SRAM_LIB := $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 EQ_STAGES := $(BUILD)/synth/stages
 EQ_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -43,6 +47,9 @@ equivalence: $(EQ_NETLIST) $(BUILD)/synth/cordelia_tcc.v $(EQ_SRAM_LIB)
 	  echo "clock: ['clk_core', 'clk_ring', 'clk_scan']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_core_n: 0, rst_ring_n: 0}"; \
+	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
+	  echo "settle_on: each_clock"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
