@@ -73,7 +73,7 @@ layout_lane() {
   step routed_slack scripts/routed_slack.sh build/pnr/logs/6_final.log build/pnr/logs/6_final_ss_100C_1v60.log \
     build/pnr/logs/6_final_tt_025C_1v80.log build/pnr/logs/6_final_ff_n40C_1v95.log
   listed_step scan_shift scan_shift make scan-shift
-  step equivalence make equivalence
+  listed_step equivalence equivalence make equivalence EQ_BUDGET_S=600
 }
 
 function_lane &
@@ -83,7 +83,7 @@ layout_pid=$!
 wait $function_pid
 wait $layout_pid
 
-expected="signoff_bench synth reset_x place floorplan_check floorplan_check_bad own_checks_bad signoff_early gated_share cts clock_report route eco final routed_slack_bad routed_slack scan_shift equivalence"
+expected="signoff_bench synth reset_x place floorplan_check floorplan_check_bad own_checks_bad signoff_early gated_share cts clock_report route balance balance_bad eco final routed_slack_bad routed_slack scan_shift equivalence"
 passed=0
 open=0
 failed=0

@@ -63,6 +63,8 @@ make_part clock_report clock_targets clock-report CLOCK_DEF="$build/pnr/$top.def
 make_part gated_share "" gated-share GATED_INPUT="$build/pnr/$top.def"
 make_part scan_shift scan_shift scan-shift SCAN_NETLIST="$build/pnr/$top.v"
 make_part reset_x "" reset-x RESET_X_NETLIST="$build/synth/$top.v"
+make_part reset_report "" reset-report RESET_DEF="$build/pnr/$top.def" \
+  RESET_SPEF_PATTERN="$build/pnr/$top.%.spef"
 
 # HAND-OFF
 # Its parts run on past a failed one, so that a trunk report over its spread
