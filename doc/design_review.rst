@@ -237,11 +237,13 @@ on estimated wire lengths or on the typical SRAM Liberty.
        lands near 4.3 ns, 4.5 ns with the 5% derate, before routing adds its
        spread.
      - high
-     - Not fixed: this is the structural cause of the insertion miss
-       (clock_targets). The proposed remedy, gates at the end of trunk
-       spurs beside their sinks so that their trees need two levels, is a
-       trunk change that was not made in this closure.
-     - own clock report, run 17
+     - Every gate is cloned among its sinks, once for each root cell, and
+       each clone hangs on the nearest of seven taps through a spur buffer
+       at the tap. Below a clone the tree has two levels: a root beside it
+       driving up to five leaves within 250 um, and leaves of up to 16
+       sinks. Insertion at ss fell from 5.13 to 4.59 ns, still 0.09 ns over
+       the limit (runs/r14_gate_clones.rst).
+     - own clock report, runs 18 to 22
    * - C2
      - The balancing steps are two to three times the assumed values at a
        clkbuf_16 input (clkbuf_8 0.35 ns against 0.2, clkbuf_2 0.26 to
@@ -249,10 +251,13 @@ on estimated wire lengths or on the typical SRAM Liberty.
        past the latest. Pre-route spread stays near 0.3 ns, and routing
        adds 0.3 to 0.4 ns.
      - high
-     - Not fixed in this closure. The remedy is to take the step from the
-       Liberty at the actual load and to balance the last time on the
-       routed parasitics.
-     - own clock report, run 17 (skew)
+     - Balance steps are measured in the timer at the cell's real load, and
+       a stage after detailed routing balances every leaf again on the
+       routed parasitics and routes the changed nets. Skew at ss fell from
+       0.71 to 0.37 ns. The spurs above the clones are still balanced on
+       placement estimates only, which leaves 0.35 ns of spread at the gate
+       clones at ss.
+     - own clock report, runs 20 to 22
    * - C3
      - The dout1 pins allow 0.0276 pF, about 117 um of met3, and the nearest
        free site of an outer bank is in the centre column, 1,284 to 1,479 um

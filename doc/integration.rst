@@ -164,53 +164,25 @@ the reset synchronizers.
 
 From the root mux the clk_core trunk runs north to the centre of the die, then
 east and west in the read channel between the bank rows to branch points at
-1/4 and 3/4 of the width, and from each branch point to two front-end taps.
-Every trunk run has one clkbuf_16 at its start, so a tap is three buffers from
-the root mux, and every front-end tap is the same length of trunk from the
-centre. The centre and branch-point taps are padded with delay cells to the
-arrival of the front-end taps, so the seven regional gates see one arrival.
+1/4 and 3/4 of the width. Seven taps stand along the read channel every
+eighth of the width, from 1/8 to 7/8. The front-end taps (1/8, 3/8, 5/8 and
+7/8) are driven from the branch points and are the latest; the centre and
+branch-point taps are padded with delay cells to their arrival.
 
-==============  ================  ===================  =================================
-Tap             Place (of width)  Regional gate        Feeds
-==============  ================  ===================  =================================
-fe0 to fe3      1/8, 3/8, 5/8,    ``u_gate_fe0`` to    front-end groups 0 to 3
-                7/8               ``u_gate_fe3``
-centre          1/2               ``u_gate_cmp``       the crossbar, and the centre free
-                                                       branch through its local gates
-branch west     1/4               ``u_gate_bwr_west``  the west bank write staging, and
-                                                       the west free branch
-branch east     3/4               ``u_gate_bwr_east``  the east bank write staging, and
-                                                       the east free branch
-==============  ================  ===================  =================================
-
-Below every gate the tree is built in at most three levels of clkbuf_16, and
-all trees are brought to one leaf target. clk_ring has a small tree of its
-own at the west end. The specification describes both (section Clocks of the
+Every clock gate of the block, regional or local, stands as clones among its
+sinks, each clone named after its gate (``u_gate_fe0.u_cell_clone_3``). A
+clone hangs on the nearest tap through a spur buffer at the tap, drives one
+root cell beside it, and the root drives the leaf cells. The spurs are
+balanced at the clock stage and again on the routed parasitics, so every
+clone sees one clock arrival. clk_ring has a small tree of its own at the
+west end. The specification describes both (section Clocks of the
 Cordelia-TCC specification).
 
 ``make handoff`` writes the per-tap report of the trunk into
 ``build/handoff/trunk_taps/``, one table for each corner from the routed
 layout and that corner's parasitics. It gives the arrival at the clock pin of
-each regional gate and of each local gate on the trunk, with the spread over
-the seven regional gates against its limit of 0.2 ns. In run 17 the arrival
-from the clk_core pin to each regional gate, with the 5% late derate, is:
-
-===========  ===============  ========  ========  ========
-Tap          Gate             ss (ns)   tt (ns)   ff (ns)
-===========  ===============  ========  ========  ========
-fe0          u_gate_fe0       2.345     1.273     0.825
-fe1          u_gate_fe1       2.369     1.285     0.833
-fe2          u_gate_fe2       2.269     1.239     0.802
-fe3          u_gate_fe3       2.234     1.220     0.791
-centre       u_gate_cmp       2.184     1.204     0.814
-branch west  u_gate_bwr_west  2.386     1.266     0.812
-branch east  u_gate_bwr_east  2.289     1.221     0.784
-spread       (limit 0.2)      0.202     0.081     0.049
-===========  ===============  ========  ========  ========
-
-The twenty local gates stand on the centre tap with ``u_gate_cmp`` and
-arrive within 5 ps of it. The spread at ss misses its limit by 2 ps: the west
-taps arrive about 0.1 ns after the east ones on the routed trunk.
+every clone of every gate, with its tap, and the spread over the clones of
+the seven regional gates against its limit of 0.2 ns.
 
 Port budgets
 ------------
@@ -329,8 +301,8 @@ buffer tree to settle. We have no measured delay of that tree.
 Regional gates and slow control
 -------------------------------
 
-The clk_core trees start at the seven regional gates and at the local gates
-of the free branches. The block computes every enable from its own pipeline
+The clk_core trees start at the clones of the seven regional gates and of the
+local gates of the free branches. The block computes every enable from its own pipeline
 state, so slow control decides only which front-end groups run, through the
 registers of the interface document (section Registers of the Cordelia-TCC
 interface).

@@ -15,8 +15,8 @@ pipeline, sizes, clocking, floorplan and test.
 
 The RTL is frozen at commit d520880. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in runs/. The setup misses
-of the release sign-off led to the path fixes of runs/r11_rtl_paths.rst, which
-keep the latency and the interface.
+of the release sign-off led to the path fixes of runs/r11_rtl_paths.rst (commit
+9dd5b77), which keep the latency and the interface.
 
 Pipeline
 --------
@@ -205,48 +205,44 @@ Clocks
 
 clk_core enters at the middle of the south edge and passes the root clock mux
 ``u_clk_mux_core``, which selects clk_scan while test_mode is 1. It runs north
-to the die centre as a trunk. There the trunk splits east and west to branch
-points at 1/4 and 3/4 of the width, and each branch point splits again to two
-front-end taps at 1/8 and 3/8 (5/8 and 7/8). Every front-end tap therefore
-lies the same length of trunk from the centre.
+to the die centre as a trunk, where it splits east and west to branch points
+at 1/4 and 3/4 of the width. Seven taps stand along the read channel, one
+every eighth of the width from 1/8 to 7/8:
 
 =============  =====================  ==============================================
-Tap            Place                  Feeds
+Tap            Place                  Driven by
 =============  =====================  ==============================================
-fe0 to fe3     1/8, 3/8, 5/8, 7/8     gate ``u_gate_feN``, front-end group N
-centre         1/2                    gate ``u_gate_cmp`` (crossbar), centre free branch
-branch west    1/4                    gate ``u_gate_bwr_west``, west wing free branch
-branch east    3/4                    gate ``u_gate_bwr_east``, east wing free branch
+fe0, fe1       1/8, 3/8               tap drivers at the west branch point
+fe2, fe3       5/8, 7/8               tap drivers at the east branch point
+west, east     1/4, 3/4               delay cells and tap drivers at the branch point
+centre         1/2                    delay cells and tap drivers at the centre
 =============  =====================  ==============================================
 
-The centre and branch-point taps are padded with delay cells to the arrival of
-the front-end taps, so the seven regional gates see one clock arrival. The
-first cell of each chain is sized to bring its gate within a fraction of a
-cell of the front-end gates. The trunk has one clkbuf_16 a run, each at the
-start of the wire that it drives, so a tap is three buffers from the root mux.
-The local gates of the free branches stand at their tap beside the regional
-gate, on the same padded net.
+The trunk has one clkbuf_16 a run, each at the start of the wire that it
+drives. A tap driver (clkbuf_16) drives up to 16 spur buffers. The four
+front-end taps are the latest taps of the trunk, so the other three are
+delayed by delay cells to the same arrival.
 
-Below every gate and every free branch root the tree is built by our own
-script in at most three levels of clkbuf_16, because a level costs about
-0.45 ns at the slow corner:
+Every clock gate of clk_core, regional or local, and the root of every free
+branch, stands as clones among its sinks. A clone drives one root cell beside
+it, the root cell drives up to five leaf cells within 250 um, and a leaf cell
+drives up to 16 sinks within 150 um, all clkbuf_16. A clkbuf_16 takes about
+0.45 ns at the slow corner up to about 0.12 pF, which sets these fanouts and
+spans. Sinks are grouped at their pins by halving each set along its longer
+side until a group is small and close enough, and a clone is named after its
+gate (``u_gate_fe0.u_cell_clone_3``).
 
-- leaf cells drive up to 20 sinks within 150 um,
-- middle cells drive up to six leaf cells within 500 um,
-- root cells stand beside the gate and drive up to three middle cells each,
-  which shares the long wires from the gate among them.
-
-Sinks and cells are grouped by halving each set along its longer side until a
-group is small and close enough. A tree of up to 20 sinks within 150 um is
-a single leaf cell at the gate, and one of up to six leaf cells has no middle
-level. Leaves of 32 sinks gave 155 to 180 ps of clock pin slew at tt, over
-the 150 ps limit, and single leaves over the SRAM clock pins of a wing gave
-370 ps. The
-trees are then brought together in two steps, both at the slow corner: delay
-cells right below each root until its latest sink comes within one cell of
-the latest sink of the block, then small delay cells in front of each leaf
-cell up to one target for the whole block, set 0.15 ns before the latest leaf. The ring's
-small tree is built the same way below its mux.
+Each clone hangs on the nearest tap through a spur buffer (clkbuf_16) that
+stands at the tap and drives the wire out to up to three clones within
+400 um. No spur runs more than about 620 um along the die. The spurs are
+brought to one arrival by delay cells at the tap, in front of each spur
+buffer, and by the size of the cell next to the spur buffer, so that every
+clone sees the same clock arrival. Below the clones, each tree is delayed by
+delay cells right below its clone up to the 90th percentile of the trees'
+latest sinks, and early leaf cells by small delay cells in front of them.
+Trees that clock an SRAM read port are aimed 0.15 ns early, because read
+data leaves on the falling edge and has half a period. After detailed
+routing the spurs and leaves are balanced again on the routed parasitics.
 
 Regional gates
 ~~~~~~~~~~~~~~
@@ -266,50 +262,49 @@ free          join, packer, read capture, frame, config,        local gates on t
 ============  ================================================  =========================================
 
 Each enable is computed from pipeline state two cycles ahead and registered one
-cycle ahead, in a flip-flop beside its gate on a free leaf. The flip-flop
-drives the gate's GATE pin with no logic between them and no timing exception.
-The gate's clock pin sits on the trunk, so the enable path loses the
-insertion below the gate.
+cycle ahead in one flip-flop. That flip-flop drives the GATE pins of all
+clones of its gate through buffered wires, with no logic between them and no
+timing exception. The clones' clock pins sit at the end of the spurs, so the
+enable path loses the insertion below the gates.
 
 In shift the gates are opened by scan_en on their SCE pins.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The budget below is the stage budget of the worst-insertion path at ss. The
-right-hand column is that path as built in run 17 (runs/), from the routed
-layout with its extraction at ss, nominal delays. Our clock report adds the
-5% late derate of the constraints, which gives the insertion figure.
+The budget below is the stage budget of the worst-insertion path at ss, with
+the 5% late derate of the constraints in every stage, as our clock report
+measures insertion. The right-hand column is that path as built in run 20
+(runs/), from the routed layout with its extraction at ss.
 
 =================================  ===============  =====================
-Stage at ss, 1.60 V, 100 C         Budget           As built (run 17)
+Stage at ss, 1.60 V, 100 C         Budget           As built (run 20)
 =================================  ===============  =====================
-clock port buffer and root mux     0.5 ns           0.53 ns
-trunk to the farthest tap          1.2 ns           0.95 ns of trunk and
-                                                    0.59 ns of pad chain
-                                                    (branch east tap)
-regional gate                      0.35 ns          0.49 ns
-root, middle and leaf cells        1.3 ns           1.41 ns
-balance cells                      0.3 ns           0.67 ns
-insertion, derated (limit 4.5 ns)  4.0 ns           5.13 ns
-skew (limit 0.6 ns)                                 0.71 ns
-spread at the gates (limit 0.2)                     0.20 ns
+clock port, buffer and root mux    0.6 ns           0.58 ns
+trunk to the branch point          1.1 ns           1.20 ns
+tap driver and run to the tap      0.6 ns           0.78 ns
+spur buffer and its delay cells    0.5 ns           0.78 ns (clkbuf_8)
+gate clone                         0.35 ns          0.56 ns
+root and leaf cells                0.7 ns           0.71 ns
+delay cells below the clone        0.15 ns          none on this path
+insertion (limit 4.5 ns)           4.0 ns           4.60 ns
+skew (limit 0.6 ns)                                 0.37 ns
+spread at the gate clones (0.2)                     0.37 ns
 =================================  ===============  =====================
 
-At tt the same layout gives 2.75 ns of insertion, 0.34 ns of skew and
-0.08 ns of spread, and at ff 1.78, 0.22 and 0.05 ns. Insertion and skew at
-ss miss the limits. The trunk stages meet their budget, and the path is lost
-below the gate: the root of the east bank-write tree drives 0.40 pF across
-the wing in 0.64 ns, and four balance cells, added for a leaf that was early
-on the placement's wire estimates, put it 0.2 ns past the other leaves once
-routed. A level of clkbuf_16 costs about 0.45 ns at ss only up to about
-0.12 pF. Meeting 4.5 ns needs the gates at the end of trunk spurs beside
-their sinks, so that their trees take two levels, and a last balancing pass
-on the routed parasitics. Neither is in this layout.
+At tt the same layout gives 2.50 ns of insertion, 0.22 ns of skew and
+0.22 ns of spread, and at ff 1.64, 0.16 and 0.14 ns. Insertion at ss misses
+by 0.10 ns. The path is lost above the gate clone: the west branch net
+carries 0.42 pF (0.76 ns), its tap drivers see 0.63 ns of input slew, and
+the spur trim chose a clkbuf_8 that drives 0.23 pF at 0.60 ns of slew, which
+also slows the clone behind it. Spur buffers are now clkbuf_16 only (run 21,
+4.594 ns). The spurs are balanced on placement estimates, so the routed
+spread at the clones is 0.37 ns at ss; the leaves are balanced again on the
+routed parasitics, which took the skew from 0.62 to 0.37 ns.
 
-The enable of a gate is launched at the leaf clock, about 4.9 ns, and checked
-at the gate's clock pin, about 2.3 ns, one period later. It keeps about
-``8.32 - 2.6 - 0.25`` less its own delay, near 3.5 ns.
+The enable of a gate is launched at the leaf clock, about 4.5 ns, and checked
+at the clones' clock pins, about 3.3 ns, one period later. It keeps about
+``8.32 - 1.2 - 0.25`` less its own delay and wire, near 6.8 ns.
 
 clk_ring has a small tree of its own at the west end behind its own root mux,
 ``u_clk_mux_ring``. In test mode that mux takes the output of
@@ -350,6 +345,10 @@ block on the south edge and the serializers on the north.
   builder its north 240 um, under the frame pins.
 - The trunk runs east and west in the read channel. The ring logic and its
   pins sit at the west end.
+- The 32 read data registers of each bank are fixed in the read channel at
+  the bank's read pins, 6 um from its edge, before placement. Read data
+  leaves the SRAM after the falling edge, so only this short wire has half a
+  period, and the wire to the centre has a full one.
 - Power: met1 rails, met4 straps north to south, met5 straps east to west over
   the macros, block supply pins on met5. Signals and clocks route on met1 to
   met4.

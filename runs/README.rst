@@ -37,4 +37,12 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 17   e39fda0   sign-off     -0.190     -0.80     met                         groups, not signed off
 17   794fc6f   release      -0.190     -0.80     +0.061               1      clean checkout, SIGNOFF FAIL
 17   (flow)    final        -0.190     -0.803    +0.331                      re-timed on sign-off's extraction
+18   06e0045   clock tree   +0.071               +0.10 ff   6,280            gate clones, ins. 4.18 est.
+18   06e0045   final        -0.165     -0.358    +0.333               0      ins. 4.749, spread 0.358
+19   afc5bca   placement    -0.238     -2.98     +0.259     3,337            RTL 9dd5b77
+19   afc5bca   ECO                                                           stopped, diverged to -2.73
+20   37322b1   after scan   +0.506     0         +0.037 ff  3,737            read regs at banks, reset
+20   37322b1   final        +0.061     0         +0.110     8,104     0      ins. 4.603, skew 0.367
+21   5a0985a   final        -0.376     -0.725    +0.225     8,121     0      ins. 4.594, 62 slew pins
+22   acec8a6   final        -1.154     -1.154    +0.275               0      last ECO round diverged
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
