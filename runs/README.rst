@@ -43,6 +43,7 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 19   afc5bca   ECO                                                           stopped, diverged to -2.73
 20   37322b1   after scan   +0.506     0         +0.037 ff  3,737            read regs at banks, reset
 20   37322b1   final        +0.061     0         +0.110     8,104     0      ins. 4.603, skew 0.367
+20   37322b1   sign-off     +0.060     0         +0.055               3      --record, SIGNOFF FAIL
 21   5a0985a   final        -0.376     -0.725    +0.225     8,121     0      ins. 4.594, 62 slew pins
 22   acec8a6   final        -1.154     -1.154    +0.275               0      last ECO round diverged
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
