@@ -395,9 +395,9 @@ and the bank power of 5 mW each that the IR analysis takes.
 Figures and open items
 ----------------------
 
-These are the figures of run 17 (flow of commit e39fda0, frozen RTL of commit
-d520880) and of its sign-off, run by ``make signoff`` from a clean checkout
-(runs/r09_release.rst).
+These are the figures of run 20 (flow of commit 37322b1, RTL of commit
+9dd5b77) and of its sign-off by ``make signoff`` on that build
+(runs/r15_signoff.rst). The block is not signed off.
 
 Layout and power:
 
@@ -406,12 +406,12 @@ Figure                                   Value                                  
 =======================================  =====================================  ======================
 die area                                 6.272 mm2 (limit 6.36 mm2)             floorplan
 core area                                6.139 mm2                              floorplan
-synthesized cells                        80,103                                 release sign-off
-cell area after the tree and the ECO     1.151 mm2                              release sign-off
-power, bench workload                    266.5 mW (estimate for the banks)      release sign-off
-static IR drop                           within 3% per rail, at 5 mW for each   release sign-off
+synthesized cells                        81,527                                 sign-off of run 20
+cell area after the tree and the ECO     1.196 mm2                              sign-off of run 20
+power, bench workload                    274.1 mW (estimate for the banks)      sign-off of run 20
+static IR drop                           within 3% per rail, at 5 mW for each   sign-off of run 20
                                          bank (estimate)
-router DRC violations                    0                                      run 17
+router DRC violations                    0                                      run 20
 =======================================  =====================================  ======================
 
 Timing on the extracted layout:
@@ -419,12 +419,11 @@ Timing on the extracted layout:
 =======================================  =====================================  ======================
 Figure                                   Value                                  Run
 =======================================  =====================================  ======================
-setup slack, func at ss                  -0.190 ns on 13 of 29,070 endpoints    release sign-off
-hold slack, worst                        +0.061 ns                              release sign-off
-hold, recovery and removal               met in both modes at ss, tt and ff     release sign-off
-shift setup                              met                                    release sign-off
-port skew                                met in both modes at every corner      release sign-off
-setup and hold in the flow, func at ss   +0.041 ns and +0.403 ns                run 17, final
+setup slack, worst                       +0.060 ns                              sign-off of run 20
+hold slack, worst                        +0.055 ns                              sign-off of run 20
+hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 20
+port skew                                met in func; in shift 1.554 ns at the  sign-off of run 20
+                                         ring's registers (limit 1.2 ns)
 =======================================  =====================================  ======================
 
 Clock, from our clock report on the routed layout with each corner's
@@ -433,25 +432,20 @@ extraction, with the 5% derates:
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   Limit       ss          tt          ff
 =======================================  ==========  ==========  ==========  ==========
-clk_core insertion                       4.5 ns      5.129 ns    2.745 ns    1.777 ns
-clk_core skew                            0.6 ns      0.707 ns    0.338 ns    0.220 ns
-spread at the regional gates             0.2 ns      0.202 ns    0.081 ns    0.049 ns
+clk_core insertion                       4.5 ns      4.603 ns    2.503 ns    1.637 ns
+clk_core skew                            0.6 ns      0.367 ns    0.224 ns    0.155 ns
+spread at the regional gate clones       0.2 ns      0.366 ns    0.224 ns    0.141 ns
 =======================================  ==========  ==========  ==========  ==========
 
-All three rows are from run 17. The stage budget of the latest path is given
+All three rows are from run 20. The stage budget of the latest path is given
 in the specification (section Insertion budget).
 
 What is open, each with its figure:
 
-- Setup at ss in func: -0.190 ns on 13 of 29,070 endpoints, from the link
-  tag of group 0 into the link error register and into the join's slot
-  registers (release sign-off).
-- Slew at ss: 14 clock pins over 0.75 ns, up to 1.024 ns, at the middle
-  cells of the east bank-write tree, whose root drives 0.40 pF across the
-  wing (release sign-off).
-- One npc.2 spacing error at (1985.44, 197.33), a hold buffer of the clock
-  stage against an and2_0 (release sign-off).
-- clk_core insertion of 5.129 ns against 4.5 ns, skew of 0.707 ns against
-  0.6 ns and gate spread of 0.202 ns against 0.2 ns at ss (run 17).
-- Setup after placement of -1.56 ns, and -1.73 ns after scan stitching,
-  against the placed target of -0.42 ns (run 17).
+- clk_core insertion of 4.603 ns against 4.5 ns at ss, and the spread at the
+  clones of 0.366 ns at ss and 0.224 ns at tt against 0.2 ns (run 20).
+- The ring's clock in run 20: its mux drives 370 fF at 1.65 ns of slew, and
+  in shift its registers come 1.55 ns after the mean, against a port skew
+  limit of 1.2 ns (sign-off of run 20). The current flow puts a clkbuf_16
+  beside the mux.
+- Three npc.2 spacing errors beside and2_0 cells (sign-off of run 20).
