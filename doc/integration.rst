@@ -7,10 +7,10 @@ serializers on its north edge, with the register ring entering and leaving on
 its west edge. Its logic runs on a regionally gated clk_core trunk, with a
 register ring on clk_ring and a scan mode on clk_scan.
 
-This is release 1.0, and the block is not signed off. Its measured figures
-are those of run 17 (flow of commit e39fda0, frozen RTL of commit d520880)
-and of its sign-off from a clean checkout. They stand in the tables of
-Figures and open items at the end, each beside the run that gave it.
+The block is not signed off. Its measured figures are those of run 20 (flow
+of commit 37322b1, RTL of commit 9dd5b77) and of its sign-off. They stand in
+the tables of Figures and open items at the end, each beside the run that
+gave it.
 
 Outline
 -------
