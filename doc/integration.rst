@@ -109,7 +109,7 @@ pin's layer, centre and direction. It checks every pin against the plan and
 fails on a pin that is missing, on another edge or away from its planned
 place.
 
-The layout of run 17 follows the plan: the floorplan check found all 1,042
+The layout of run 20 follows the plan: the floorplan check found all 1,042
 signal pins at their planned places.
 
 Power
@@ -134,7 +134,7 @@ supply pins, within a 2 um halo. The met5 straps are the block's supply pins
 and reach its west and east edges, so the chip connects VDD and VSS to them
 on met5.
 
-The static IR drop stays within 3% per rail in run 17 (see Figures and open
+The static IR drop stays within 3% per rail in run 20 (see Figures and open
 items). That drop is counted from the met5 pins, so the drop of the chip's
 grid up to the pins adds to it.
 
