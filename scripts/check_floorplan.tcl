@@ -252,7 +252,9 @@ proc run_checks {} {
     "$scan_flops scan flip-flops, [llength $plain_flops] plain flip-flops by name$examples,\
  $registers_without_scan of $flop_registers edge-triggered cell registers without a scan input"
 
-  # A chain starts at a scan_in port and runs from SCD pin to SCD pin.
+  # A chain starts at a scan_in port and runs from SCD pin to SCD pin. The
+  # port's net may pass buffers on its way, which repair adds after
+  # stitching, but no inverter or logic.
   set chains 0
   set scan_inputs 0
   foreach bterm [$block getBTerms] {
@@ -261,14 +263,23 @@ proc run_checks {} {
     }
     incr scan_inputs
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        incr chains
-        break
+    for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          incr chains
+          set next NULL
+          set hop 8
+          break
+        }
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm X] getNet]
+        }
       }
+      set net $next
     }
   }
   if {$chains == 0} {
