@@ -17,8 +17,10 @@ read_lef -library $views_dir/$sram.lef
 # CELLS
 # Flip-flops are limited to those that the scan swap turns into sdfrtp, sdfstp and sdfxtp, and no
 # latch, three-state driver or scan cell is mapped. The power-domain and probe cells are barred as
-# on the sky130hd platform.
+# on the sky130hd platform. and2_0 is barred because its implant stands 0.16 um from its left edge,
+# which breaks npc.2 against the o21ai cells whose implant reaches their right edge (runs 17 and 20).
 set_dont_use {
+  sky130_fd_sc_hd__and2_0
   sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfrtn_*
   sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__edfxtp_*
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
