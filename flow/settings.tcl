@@ -36,7 +36,9 @@ set CORNER_LIBS [dict create \
   ff $PDK_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set LIB_FILES [list [dict get $CORNER_LIBS ss]]
 set ADDITIONAL_LIBS [list $VIEWS_DIR/$MACRO_MASTER.lib]
+# and2_0 abutting an o21ai breaks npc.2, so synthesis and every repair leave it out.
 set DONT_USE_CELLS {
+  sky130_fd_sc_hd__and2_0
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__df* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp_*
 }
