@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_paths.tcl]
 set_thread_count $NUM_CORES
 file mkdir $REPORTS_DIR
 read_libraries {ss ff}
@@ -15,9 +16,10 @@ set_wire_values
 # PARASITICS
 # The slow scenes take the routed wires at maximum RC and the fast ones at
 # minimum RC, as sign-off reads them. flow/extract.tcl writes both from the
-# DEF of the layout that this round starts from.
+# DEF of the layout that this round starts from, as ECO_FROM.max.spef and
+# ECO_FROM.min.spef.
 foreach name {max min} {
-  set spef $RESULTS_DIR/eco_$name.spef
+  set spef $RESULTS_DIR/$eco_from.$name.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $RESULTS_DIR/$eco_from.def]} {
     error "$spef is missing or older than $eco_from.def"
   }
@@ -35,7 +37,7 @@ foreach {mode sdc} $SDC_FILES {
 }
 read_mode_constraints $modes
 foreach name {max min} {
-  read_spef -name $name $RESULTS_DIR/eco_$name.spef
+  read_spef -name $name $RESULTS_DIR/$eco_from.$name.spef
 }
 
 proc report_eco_timing {stage} {
@@ -50,6 +52,20 @@ proc report_eco_timing {stage} {
   }
 }
 report_eco_timing "before $eco_to"
+
+# PATHS TO REPAIR
+# The endpoints under the setup margin at ss, up to ECO_ESTIMATE_PATHS of the
+# worst in each mode, with their slack before the repair. Their slack after
+# the repair, on its estimates, goes to ECO_TO.estimate, which the judge of
+# the routed round reads beside the extracted slack.
+set repair_ends {}
+foreach mode $modes {
+  foreach path [find_timing_paths -path_delay max -scenes ss_$mode -group_path_count $ECO_ESTIMATE_PATHS \
+      -endpoint_path_count 1 -slack_max $ECO_SETUP_MARGIN] {
+    lappend repair_ends [list [get_full_name [get_property $path endpoint]] ss_$mode [get_property $path slack]]
+  }
+}
+puts "eco: [llength $repair_ends] endpoints under the setup margin of $ECO_SETUP_MARGIN ns at ss"
 
 # SLOW REPAIR BUFFERS
 # A buffer that an earlier round placed badly is taken out, so that this
@@ -136,8 +152,34 @@ puts "eco: $restored port buffers put back"
 # Slew and load first, then setup and hold in every scene. The hold margin
 # covers the change from these estimates to the final extraction. No buffer
 # is taken out, so the port buffers stay.
+# The repair moves no cell that it does not change and places nothing
+# again: in run 22, with cell moves and placing again, the first round laid
+# 14,666 nets again and its slack fell from -1.267 to -1.552 ns at ss.
 repair_design -case_ports
-repair_timing -setup -hold -skip_buffer_removal -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
+repair_timing -setup -hold -skip_buffer_removal -skip_cell_moves -skip_placing_again \
+  -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
+repeat_long_nets eco
+
+# The guard's bad case (make eco-bad) makes the round worse here.
+set after_repair [setting_from_env ECO_AFTER_REPAIR ""]
+if {$after_repair ne ""} {
+  puts "eco: sourcing $after_repair after the repair"
+  source $after_repair
+}
+
+set channel [open $RESULTS_DIR/$eco_to.estimate.part w]
+puts $channel "# endpoint scene slack_before slack_estimated (ns), setup at ss after the repair of $eco_to"
+foreach item $repair_ends {
+  lassign $item pin scene slack_before
+  set path [lindex [find_timing_paths -to [endpoint_object $pin] -path_delay max -scenes $scene -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "no path to $pin in $scene after the repair"
+  }
+  puts $channel [format "%s %s %.4f %.4f" $pin $scene $slack_before [get_property $path slack]]
+}
+close $channel
+file rename -force $RESULTS_DIR/$eco_to.estimate.part $RESULTS_DIR/$eco_to.estimate
+report_eco_timing "estimated $eco_to"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized
@@ -164,6 +206,14 @@ if {[llength $moved]} {
   set_placement_padding -instances [get_cells $moved] -left 1 -right 1
 }
 detailed_placement
+# Where the padding of every new cell cannot be kept among the cells locked
+# in place, the new cells give up their padding and are legalized again; the
+# tie cells keep theirs.
+if {[catch {check_placement} message]} {
+  puts "eco: the padding of the new cells could not be kept ($message), legalized again without it"
+  set_placement_padding -instances [get_cells $moved] -left 0 -right 0
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
