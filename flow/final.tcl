@@ -47,13 +47,70 @@ if {$view_corner ne ""} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   read_spef $FINAL_BASE.$corner.spef
-  puts [format "timing func at %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
   write_timing_model -library_name ${DESIGN_NAME}_$corner $FINAL_BASE.$corner.lib
+  exit
+}
+
+# TIMING OF ONE CORNER
+# The flow's per-corner timing reads the constraints of both modes as they
+# stand, driving cells included, as sign-off does, with only that corner's
+# cells loaded. The views above drop the driving cells, so their timing is
+# not the layout's: run 20's read hold -0.045 ns at tt and -0.037 ns at ff at
+# link inputs, where sign-off, with the driving cells, found hold met.
+set timing_corner [setting_from_env VIEW_TIMING ""]
+if {$timing_corner ne ""} {
+  if {![dict exists $CORNERS $timing_corner]} {
+    error "unknown corner $timing_corner"
+  }
+  read_lef $TECH_LEF
+  read_lef $SC_LEF
+  foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+  }
+  read_liberty [dict get $CORNERS $timing_corner]
+  foreach lib $ADDITIONAL_LIBS {
+    read_liberty $lib
+  }
+  read_db $RESULTS_DIR/6_final.odb
+  set ::clock_tree_built 1
+  set spef $FINAL_BASE.$timing_corner.spef
+  read_spef -name $timing_corner $spef
+  set modes {}
+  foreach {mode sdc} $SDC_FILES {
+    read_sdc -mode $mode $sdc
+    define_scene ${timing_corner}_$mode -mode $mode \
+      -liberty [concat [list [dict get $CORNERS $timing_corner]] $ADDITIONAL_LIBS] -spef $timing_corner
+    lappend modes $mode
+  }
+  read_mode_constraints $modes
+  read_spef -name $timing_corner $spef
+  foreach mode $modes {
+    set scene ${timing_corner}_$mode
+    puts [format "timing %s at %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $mode $timing_corner \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
+      > $REPORTS_DIR/final_hold_${mode}_$timing_corner.rpt
+  }
   exit
 }
 
 read_libraries
 read_db $RESULTS_DIR/5_eco.odb
+
+# BARRED CELLS
+# and2_0 broke npc.2 beside o21ai cells (runs 17 and 20): synthesis and every
+# repair bar it, and none may reach the layout.
+set barred 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+    incr barred
+  }
+}
+puts "final: $barred and2_0 cells"
+if {$barred} {
+  error "$barred and2_0 cells in the layout"
+}
 
 # FILL
 # Plain fill only: decap cells placed after routing can break spacing to the
@@ -114,6 +171,13 @@ foreach item [lrange $slow 0 9] {
   puts [format "final: slow repair buffer %s (%s) %.3f ns" [$inst getName] [[$inst getMaster] getName] $delay]
 }
 puts "final: [llength $slow] repair buffers over $ECO_BUFFER_BOUND ns"
+set slowest [lindex [slow_repair_buffers 0.0] 0]
+if {[llength $slowest]} {
+  puts [format "final: worst repair buffer %s (%s) %.3f ns at ss" [[lindex $slowest 0] getName] \
+    [[[lindex $slowest 0] getMaster] getName] [lindex $slowest 1]]
+} else {
+  puts "final: no repair buffer"
+}
 if {[llength $slow]} {
   error "[llength $slow] repair buffers are slower than $ECO_BUFFER_BOUND ns at ss"
 }

@@ -42,6 +42,7 @@ run_step() {
 # FUNCTION LANE
 function_lane() {
   step signoff_bench make signoff-bench
+  step script_checks bash scripts/script_checks.sh
 }
 
 # LAYOUT LANE
@@ -67,11 +68,12 @@ layout_lane() {
   step balance_bad make balance-bad
   step eco make eco
   [ "$(cat build/ci/eco.status)" = pass ] || return
+  step eco_bad make eco-bad
   step final make final
   [ "$(cat build/ci/final.status)" = pass ] || return
   step routed_slack_bad bash -c '! PENDING=/dev/null scripts/routed_slack.sh tests/cases/routed_slack_negative.log'
-  step routed_slack scripts/routed_slack.sh build/pnr/logs/6_final.log build/pnr/logs/6_final_ss_100C_1v60.log \
-    build/pnr/logs/6_final_tt_025C_1v80.log build/pnr/logs/6_final_ff_n40C_1v95.log
+  step routed_slack scripts/routed_slack.sh build/pnr/logs/6_final.log build/pnr/logs/6_final_timing_ss_100C_1v60.log \
+    build/pnr/logs/6_final_timing_tt_025C_1v80.log build/pnr/logs/6_final_timing_ff_n40C_1v95.log
   listed_step scan_shift scan_shift make scan-shift
   listed_step equivalence equivalence make equivalence EQ_BUDGET_S=600
 }
@@ -83,7 +85,7 @@ layout_pid=$!
 wait $function_pid
 wait $layout_pid
 
-expected="signoff_bench synth reset_x place floorplan_check floorplan_check_bad own_checks_bad signoff_early gated_share cts clock_report route balance balance_bad eco final routed_slack_bad routed_slack scan_shift equivalence"
+expected="signoff_bench script_checks synth reset_x place floorplan_check floorplan_check_bad own_checks_bad signoff_early gated_share cts clock_report route balance balance_bad eco eco_bad final routed_slack_bad routed_slack scan_shift equivalence"
 passed=0
 open=0
 failed=0
