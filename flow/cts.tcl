@@ -1122,6 +1122,7 @@ foreach inst [$block getInsts] {
 }
 repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH
 repair_timing -setup -hold -setup_margin $CTS_SETUP_MARGIN -hold_margin $CTS_HOLD_MARGIN
+repeat_long_nets cts
 
 # New cells keep a site free on each side, as in the eco: a hold buffer of
 # this stage, legalized against an and2_0, broke the implant spacing (npc.2)

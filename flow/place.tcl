@@ -126,7 +126,14 @@ set placement_options -timing_driven
 if {$GPL_ROUTABILITY_DRIVEN} {
   lappend placement_options -routability_driven
 }
+# The timing-driven placer weighs nets on the platform's wire values. With
+# the scaled capacitance there too, the clock stage's overflow rose from
+# 8,227 to 12,823 tracks, 3,445 of them in the 500 by 250 um north-east of
+# the centre column against 114 (run 24). The repairs after it read the
+# scaled values.
+set_wire_values 1.0
 global_placement {*}$placement_options -density $PLACE_DENSITY -random_seed $PLACE_SEED
+set_wire_values
 
 # CORE RESET TREE
 # Left to repair, the core reset became a chain of 30 buffers (7.6 ns at ss).
@@ -147,8 +154,16 @@ estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH
 report_fanout_trees
 
+# LONG NETS
+# The nets that still span more than the plan's pitch get the plan's
+# repeater before the timing repair, which then works around them, and again
+# after it for the nets that its buffers made.
+repeat_long_nets place
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
+repeat_long_nets place_repair
 join_fences
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

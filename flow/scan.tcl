@@ -19,7 +19,10 @@ set_wire_values
 set_dont_use $DONT_USE_CELLS
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH
+repeat_long_nets scan
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
+repeat_long_nets scan_repair
 
 # LEGALIZATION
 join_fences
