@@ -8,6 +8,21 @@ read_libraries {ss ff}
 # extraction after the repair, so each round runs in a session of its own.
 set eco_from [setting_from_env ECO_FROM 5_balance]
 set eco_to [setting_from_env ECO_TO 5_eco]
+# A full round mends slew and load, setup and hold with new buffers where it
+# needs them. A sizing round only resizes and swaps pins for setup and adds
+# hold buffers, so the nets keep the routes that were extracted: in runs 24
+# and 25 the full first round re-laid the worst paths, foresaw +0.05 to
+# +0.09 ns on them and routed -1.23 and -1.38 ns, where the sizing round
+# of run 25 met setup at +0.062 ns. A design round mends slew and load with
+# buffers and then repairs setup and hold as a sizing round does. Sizing and
+# design rounds first size the buffers of long nets to the plan and the
+# drivers of nets over their slew limit one size up (flow/eco_paths.tcl), so
+# that a design round buffers only what sizing cannot mend.
+set eco_kind [setting_from_env ECO_KIND sizing]
+if {$eco_kind ni {full sizing design}} {
+  error "ECO_KIND must be full, sizing or design, not '$eco_kind'"
+}
+puts "eco: $eco_kind round from $eco_from to $eco_to"
 read_db $RESULTS_DIR/$eco_from.odb
 set block [ord::get_db_block]
 set_dont_use [concat $DONT_USE_CELLS $ECO_DONT_USE]
@@ -70,7 +85,7 @@ puts "eco: [llength $repair_ends] endpoints under the setup margin of $ECO_SETUP
 # SLOW REPAIR BUFFERS
 # A buffer that an earlier round placed badly is taken out, so that this
 # round's repair lays its net again.
-set slow [slow_repair_buffers $ECO_BUFFER_BOUND]
+set slow [expr {$eco_kind eq "full" ? [slow_repair_buffers $ECO_BUFFER_BOUND] : {}}]
 foreach item [lrange $slow 0 9] {
   lassign $item inst delay
   puts [format "eco: slow repair buffer %s (%s) %.3f ns" [$inst getName] [[$inst getMaster] getName] $delay]
@@ -105,7 +120,9 @@ foreach mode $modes {
   unset_case_analysis [get_ports [list $SCAN_ENABLE_PORT test_mode]]
 }
 set_mode [lindex $modes 0]
-repair_design -case_ports
+if {$eco_kind ne "sizing"} {
+  repair_design -case_ports
+}
 read_mode_constraints $modes
 
 # PORT BUFFERS
@@ -155,9 +172,21 @@ puts "eco: $restored port buffers put back"
 # The repair moves no cell that it does not change and places nothing
 # again: in run 22, with cell moves and placing again, the first round laid
 # 14,666 nets again and its slack fell from -1.267 to -1.552 ns at ss.
-repair_design -case_ports
-repair_timing -setup -hold -skip_buffer_removal -skip_cell_moves -skip_placing_again \
-  -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
+if {$eco_kind eq "full"} {
+  repair_design -case_ports
+  size_long_net_buffers eco_full
+  repair_timing -setup -hold -skip_buffer_removal -skip_cell_moves -skip_placing_again \
+    -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
+} else {
+  size_long_net_buffers eco_$eco_kind
+  size_for_slew eco_$eco_kind
+  if {$eco_kind eq "design"} {
+    repair_design -case_ports
+    size_long_net_buffers eco_design_buffers
+  }
+  repair_timing -setup -hold -sequence {size swap} -skip_buffer_removal -skip_placing_again \
+    -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN
+}
 repeat_long_nets eco
 
 # The guard's bad case (make eco-bad) makes the round worse here.

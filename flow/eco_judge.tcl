@@ -115,8 +115,13 @@ if {[file exists $estimate_file]} {
       set largest [expr {max($largest, abs([lindex $item 2]))}]
     }
     figure estimate_deviation_max [format %.4f $largest]
-    puts [format "eco judge %s: %d repaired paths, extracted slack within %.3f ns of the estimate (the worst loss %.3f ns at %s)" \
-      $name [llength $deviations] $largest [lindex $worst 2] [lindex $worst 0]]
+    if {[lindex $worst 2] < 0} {
+      set least [format "the largest loss %.3f ns at %s" [expr {-[lindex $worst 2]}] [lindex $worst 0]]
+    } else {
+      set least [format "none below it, the least gain %.3f ns at %s" [lindex $worst 2] [lindex $worst 0]]
+    }
+    puts [format "eco judge %s: %d repaired paths, extracted slack within %.3f ns of the estimate (%s)" \
+      $name [llength $deviations] $largest $least]
   }
 }
 
