@@ -10,13 +10,15 @@ PNR_SUMS    := $(PNR_DIR)/sums
 PNR_LOGS    := $(PNR_DIR)/logs
 PNR_ENV      = NETLIST=$(abspath $(PNR_NETLIST)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(PNR_THREADS)
 PNR_SDC     := $(wildcard constraints/*.sdc)
+# Every stage sources the settings, which source the repeater plan.
+FLOW_SETTINGS := flow/settings.tcl flow/repeater_plan.tcl
 PNR_VIEWS   := $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
-PNR_FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl $(PNR_NETLIST) $(PNR_VIEWS)
-PNR_PDN_INPUTS       := flow/settings.tcl flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
-PNR_PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/reset_tree.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
-PNR_SCAN_INPUTS      := flow/settings.tcl flow/scan.tcl flow/scan_stitch.tcl $(PNR_SDC) $(PNR_DIR)/3_place.odb
-PNR_CTS_INPUTS       := flow/settings.tcl flow/cts.tcl $(PNR_SDC) $(PNR_DIR)/3_scan.odb
+PNR_FLOORPLAN_INPUTS := $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_replace.tcl $(PNR_NETLIST) $(PNR_VIEWS)
+PNR_PDN_INPUTS       := $(FLOW_SETTINGS) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
+PNR_PLACE_INPUTS     := $(FLOW_SETTINGS) flow/place.tcl flow/reset_tree.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
+PNR_SCAN_INPUTS      := $(FLOW_SETTINGS) flow/scan.tcl flow/scan_stitch.tcl $(PNR_SDC) $(PNR_DIR)/3_place.odb
+PNR_CTS_INPUTS       := $(FLOW_SETTINGS) flow/cts.tcl $(PNR_SDC) $(PNR_DIR)/3_scan.odb
 
 .PHONY: floorplan pdn place scan cts check-floorplan check-floorplan-bad layout-picture pnr-force
 
@@ -69,20 +71,23 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_SUMS)/pdn.sum
 
 $(PNR_DIR)/3_place.odb: $(PNR_SUMS)/place.sum
 	$(call pnr_stage,place,3_place)
-	@grep -h "^reset tree\|^placement density\|^global route overflow\|^timing \|^fanout tree" $(PNR_LOGS)/3_place.log
+	@grep -h "^long nets\|^reset tree\|^placement density\|^global route overflow\|^timing \|^fanout tree" $(PNR_LOGS)/3_place.log
 
 # The scan stage also writes place.def, the stitched placement that the
 # floorplan check and the early sign-off read.
 $(PNR_DIR)/3_scan.odb: $(PNR_SUMS)/scan.sum
 	$(call pnr_stage,scan,3_scan)
-	@grep -h "^scan chains\|^timing " $(PNR_LOGS)/3_scan.log
+	@grep -h "^long nets\|^scan chains\|^timing " $(PNR_LOGS)/3_scan.log
 
 $(PNR_DIR)/place.def: $(PNR_DIR)/3_scan.odb
 	@test -f $@ || cp $(PNR_DIR)/3_scan.def $@
 
 $(PNR_DIR)/4_cts.odb: $(PNR_SUMS)/cts.sum
 	$(call pnr_stage,cts,4_cts)
-	@grep -h "^pad \|^leaf target\|^clock \|^tap \|^global route overflow\|^timing " $(PNR_LOGS)/4_cts.log
+	@grep -h "^long nets\|^pad \|^leaf target\|^clock \|^tap \|^global route overflow\|^timing " $(PNR_LOGS)/4_cts.log
+	@python3 scripts/overflow_classes.py --def $(PNR_DIR)/4_cts.def --report $(PNR_DIR)/reports/cts_congestion.rpt \
+	  --stage cts > $(PNR_LOGS)/4_cts_overflow.log 2>&1 || { cat $(PNR_LOGS)/4_cts_overflow.log; rm -f $@; exit 1; }
+	@cat $(PNR_LOGS)/4_cts_overflow.log
 
 pnr-force:
 

@@ -13,10 +13,10 @@ ROUTE_VIEWS    := $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/
 ROUTE_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTE_MODES    := func shift
 
-ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/4_cts.odb
-BALANCE_INPUTS := flow/settings.tcl flow/clock_balance.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
-ECO_INPUTS   := flow/settings.tcl flow/eco.tcl flow/extract.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_balance.odb
-FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/extract.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_eco.odb
+ROUTE_INPUTS := $(FLOW_SETTINGS) flow/route.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/4_cts.odb
+BALANCE_INPUTS := $(FLOW_SETTINGS) flow/clock_balance.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+ECO_INPUTS   := $(FLOW_SETTINGS) flow/eco.tcl flow/eco_judge.tcl flow/eco_paths.tcl flow/extract.tcl scripts/eco_select.tcl tools/eco_rounds.sh $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_balance.odb
+FINAL_INPUTS := $(FLOW_SETTINGS) flow/final.tcl flow/extract.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_eco.odb
 
 # EXTRACTION
 # laypnr's own extraction read the clock trunk nets of run 17 10 to 20% lighter
@@ -25,7 +25,6 @@ FINAL_INPUTS := flow/settings.tcl flow/final.tcl flow/extract.tcl flow/merge_gds
 # extracts from each layout's DEF, one single-threaded session a corner, the
 # corners side by side.
 EXTRACT_TOOL := openroad
-ECO_SPEF      = max=$(abspath $(PNR_DIR))/eco_max.spef min=$(abspath $(PNR_DIR))/eco_min.spef
 FINAL_SPEF    = $(foreach corner,$(ROUTE_CORNERS),$(corner)=$(abspath $(PNR_DIR))/$(TOP).$(corner).spef)
 
 # GDS MERGE
@@ -41,7 +40,7 @@ FINAL_FILES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).v 
                $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/$(TOP).$(corner).spef $(PNR_DIR)/$(TOP).$(corner).lib) \
                $(PNR_DIR)/$(TOP).gds
 
-.PHONY: route balance balance-bad eco final
+.PHONY: route balance balance-bad eco eco-bad final
 
 route: $(PNR_DIR)/5_route.odb
 balance: $(PNR_DIR)/5_balance.odb
@@ -129,18 +128,37 @@ balance-bad: $(PNR_DIR)/5_route.odb $(ROUTE_VIEWS)
 	@grep -h "^balance route\|^Error" $(ROUTE_LOGS)/balance_bad.log
 
 # TIMING ECO ON THE ROUTED LAYOUT
-# Four rounds, each in a session of its own, each from a fresh extraction of
-# the one before.
+# Guarded rounds (tools/eco_rounds.sh): each from the best layout so far, each
+# kept only if the judge of its extraction finds no figure worse. A sizing
+# round meets setup and hold on the routes as they are, two design rounds
+# then mend slew and load, each with a sizing step of its own, and a last
+# sizing round takes up what they changed.
+ECO_KINDS := sizing design design sizing
+
 $(PNR_DIR)/5_eco.odb: $(ROUTE_SUMS)/eco.sum
-	$(call route_extract,5_balance,5_eco_1_extract,$(ECO_SPEF))
-	$(call route_session,eco,ECO_FROM=5_balance ECO_TO=5_eco_1,5_eco_1,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_1.odb)
-	$(call route_extract,5_eco_1,5_eco_2_extract,$(ECO_SPEF))
-	$(call route_session,eco,ECO_FROM=5_eco_1 ECO_TO=5_eco_2,5_eco_2,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_2.odb)
-	$(call route_extract,5_eco_2,5_eco_3_extract,$(ECO_SPEF))
-	$(call route_session,eco,ECO_FROM=5_eco_2 ECO_TO=5_eco_3,5_eco_3,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco_3.odb)
-	$(call route_extract,5_eco_3,5_eco_4_extract,$(ECO_SPEF))
-	$(call route_session,eco,ECO_FROM=5_eco_3 ECO_TO=5_eco,5_eco_4,$(PNR_DIR)/5_eco.odb)
-	@grep -h "^eco\|^antenna\|^detailed route violations\|^wiring faults\|^timing " $(ROUTE_LOGS)/5_eco_1.log $(ROUTE_LOGS)/5_eco_2.log $(ROUTE_LOGS)/5_eco_3.log $(ROUTE_LOGS)/5_eco_4.log
+	@rm -f $(PNR_DIR)/5_eco_*.odb $(PNR_DIR)/5_eco_*.def $(PNR_DIR)/5_eco_*.spef
+	@ECO_DIR=$(abspath $(PNR_DIR)) ECO_START=5_balance ECO_KINDS="$(ECO_KINDS)" ECO_OUT=5_eco \
+	  ECO_THREADS=$(ROUTE_THREADS) bash tools/eco_rounds.sh
+
+# The guard's bad case: one round from the ECO's result, made worse after its
+# repair by tests/cases/bad_eco_round.tcl, must be reverted.
+ECO_BAD_DIR := $(PNR_DIR)/eco_bad
+
+eco-bad: $(PNR_DIR)/5_eco.odb
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	@best=$$(cat $(PNR_DIR)/5_eco.best) && for kind in odb def; do \
+	  ln -s $(abspath $(PNR_DIR))/$$best.$$kind $(ECO_BAD_DIR)/bad_start.$$kind; done
+	@ECO_DIR=$(abspath $(ECO_BAD_DIR)) ECO_START=bad_start ECO_KINDS=sizing ECO_OUT=bad_eco ECO_FORCE=1 \
+	  ECO_AFTER_REPAIR=$(abspath tests/cases/bad_eco_round.tcl) ECO_THREADS=$(ROUTE_THREADS) \
+	  bash tools/eco_rounds.sh > $(ROUTE_LOGS)/eco_bad.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_LOGS)/eco_bad.log; echo "the guarded ECO failed on its bad case"; exit 1; }
+	@grep -q "^bad eco round: [1-9][0-9]* cells" $(ECO_BAD_DIR)/logs/bad_eco_1.log \
+	  || { echo "the bad case did not shrink any cell"; exit 1; }
+	@grep -q "^eco round 1 reverted" $(ROUTE_LOGS)/eco_bad.log && grep -q "^eco: 1 rounds, 0 kept, 1 reverted, result bad_start$$" $(ROUTE_LOGS)/eco_bad.log \
+	  || { tail -n 20 $(ROUTE_LOGS)/eco_bad.log; echo "the guard kept a round that was made worse"; exit 1; }
+	@echo "the guarded ECO reverted its bad round as it should:"
+	@grep -h "^eco select\|^eco round" $(ROUTE_LOGS)/eco_bad.log
+	@rm -f $(ECO_BAD_DIR)/*.odb $(ECO_BAD_DIR)/*.def $(ECO_BAD_DIR)/*.spef
 
 # FINAL VIEWS AND GDS
 # The layout, netlist, constraints, parasitics and abstract come from one
@@ -149,11 +167,14 @@ $(PNR_DIR)/$(TOP).gds: $(ROUTE_SUMS)/final.sum
 	@rm -f $(FINAL_FILES)
 	$(call route_extract,5_eco,6_final_extract,$(FINAL_SPEF))
 	$(call route_session,final,,6_final,$(FINAL_FILES))
-	@grep -h "^timing " $(ROUTE_LOGS)/6_final.log
+	@grep -h "^timing \|^final: " $(ROUTE_LOGS)/6_final.log
 	$(call route_session,final,VIEW_CORNER=ss_100C_1v60,6_final_ss_100C_1v60,$(FINAL_FILES))
 	$(call route_session,final,VIEW_CORNER=tt_025C_1v80,6_final_tt_025C_1v80,$(FINAL_FILES))
 	$(call route_session,final,VIEW_CORNER=ff_n40C_1v95,6_final_ff_n40C_1v95,$(FINAL_FILES))
-	@grep -h "^timing " $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_LOGS)/6_final_$(corner).log)
+	$(call route_session,final,VIEW_TIMING=ss_100C_1v60,6_final_timing_ss_100C_1v60,$(FINAL_FILES))
+	$(call route_session,final,VIEW_TIMING=tt_025C_1v80,6_final_timing_tt_025C_1v80,$(FINAL_FILES))
+	$(call route_session,final,VIEW_TIMING=ff_n40C_1v95,6_final_timing_ff_n40C_1v95,$(FINAL_FILES))
+	@grep -h "^timing " $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_LOGS)/6_final_timing_$(corner).log)
 	@start=$$(date +%s); \
 	if klayout -b -r flow/merge_gds.py -rd def=$(abspath $(PNR_DIR)/$(TOP).def) -rd lefs="$(GDS_LEFS)" \
 	    -rd gds="$(SC_GDS) $(SRAM_GDS)" -rd map=$(GDS_LAYERS) -rd out=$(abspath $@).part > $(ROUTE_LOGS)/6_gds.log 2>&1; then \
