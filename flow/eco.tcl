@@ -181,6 +181,7 @@ if {$eco_kind eq "full"} {
   size_long_net_buffers eco_$eco_kind
   size_for_slew eco_$eco_kind
   if {$eco_kind eq "design"} {
+    release_slow_dont_touch_nets
     repair_design -case_ports
     size_long_net_buffers eco_design_buffers
   }

@@ -144,3 +144,36 @@ proc size_for_slew {stage} {
   }
   return $total
 }
+
+# The core reset tree is built by script and kept dont_touch, but two of its
+# top nets, buf_16 drivers reaching cells up to 2.5 mm away, routed at 0.81
+# and 0.96 ns of slew at ss (run 30). A design step lifts dont_touch from
+# every signal net whose pins break a slew limit, so that its repair may
+# buffer it; clock nets stay as they are. Returns the names of the nets.
+proc release_slow_dont_touch_nets {} {
+  set block [ord::get_db_block]
+  set text ""
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set released {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set net [$block findNet [get_full_name $sta_net]]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getName] in $released} {
+      continue
+    }
+    $net setDoNotTouch 0
+    lappend released [$net getName]
+  }
+  puts "eco: dont_touch lifted from [llength $released] signal nets over their slew limit: [join $released {, }]"
+  return $released
+}
