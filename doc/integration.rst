@@ -24,7 +24,7 @@ Item                    Value
 die                     (0, 0) to (4,970, 1,262)
 core                    (10.12, 10.88) to (4,959.72, 1,251.2), 4,949.6 x 1,240.32
 rows                    unithd site, tap cells every 14 um
-utilization target      54%, within 2%, of cells and macros on the core area
+utilization target      57%, within 2%, of cells and macros on the core area
 macros                  twelve sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.5
                         each (2.289 mm2 in all), in a west and an east wing of
                         two rows of three

@@ -375,8 +375,86 @@ west      met3   from 40.46 um, south to north: clk_ring           5.44 um
                  to 7, ring_out_strobe, ring_out_data 0 to 7
 ========  =====  ================================================  ===========
 
-The cells and macros take about 3.36 mm2 (twelve banks at 0.191 mm2 and
-1.07 mm2 of placed cells), 54.7% of the 6.14 mm2 core.
+The cells and macros take about 3.49 mm2 (twelve banks at 0.191 mm2 and
+1.20 mm2 of placed cells), 56.9% of the 6.14 mm2 core after scan stitching
+(run 25). The plan was 54%: since the estimates take the wire capacitance
+that sign-off extracts, repair places more and larger buffers, and the plan
+is now 57% within 2 points.
+
+Long nets and closure
+---------------------
+
+The layout's estimates take each layer's capacitance at 1.5 times the
+platform's value. On run 23's routed layout, sign-off's extraction at
+maximum RC gave 2,939 sampled signal nets 1.49 times the wire capacitance of
+the placement estimate; with the platform's values, the clock stage's
+estimate was 1.3 to 1.7 ns of setup slack more hopeful than the routed
+layout.
+
+Long nets follow a repeater plan that scripts/repeater_plan.py writes into
+flow/repeater_plan.tcl from the slow corner's Liberty (1.60 V, 100 C) and
+the layers' resistance and scaled capacitance. For each cell and layer the
+pitch is the longest wire that the cell drives, into the next such cell,
+within the slew bound (0.5 ns for signals, 0.35 ns for clocks); the stage
+delay and slew are those of that wire. The plan's signal repeater is the
+buf_12 on met3 at 850 um, the fastest per mm below 10 fF of input; buf_16
+is about 12% faster per mm but loads the logic cell that drives it.
+
+=========  =====  ===============  ==========  ===============  ================  =========  =================
+Cell       Layer  Slew bound (ns)  Pitch (um)  Slew limit (um)  Stage delay (ns)  Slew (ns)  Delay per mm (ns)
+=========  =====  ===============  ==========  ===============  ================  =========  =================
+buf_4      met2   0.50             540         540              0.719             0.497      1.331
+buf_4      met3   0.50             345         345              0.705             0.499      2.044
+buf_4      met4   0.50             500         500              0.705             0.499      1.411
+buf_6      met2   0.50             750         750              0.692             0.499      0.923
+buf_6      met3   0.50             480         480              0.661             0.498      1.378
+buf_6      met4   0.50             695         695              0.662             0.497      0.953
+buf_8      met2   0.50             915         915              0.697             0.499      0.762
+buf_8      met3   0.50             595         595              0.654             0.497      1.100
+buf_8      met4   0.50             865         865              0.658             0.498      0.761
+buf_12     met2   0.50             1215        1215             0.730             0.498      0.601
+buf_12     met3   0.50             850         850              0.675             0.500      0.794
+buf_12     met4   0.50             1230        1230             0.680             0.499      0.552
+buf_16     met2   0.50             1300        1300             0.725             0.500      0.557
+buf_16     met3   0.50             945         945              0.663             0.498      0.702
+buf_16     met4   0.50             1370        1370             0.671             0.499      0.490
+clkbuf_8   met2   0.35             600         600              0.588             0.349      0.979
+clkbuf_8   met3   0.35             385         385              0.569             0.350      1.478
+clkbuf_8   met4   0.35             555         555              0.568             0.348      1.023
+clkbuf_16  met2   0.35             955         955              0.612             0.349      0.641
+clkbuf_16  met3   0.35             655         655              0.574             0.349      0.877
+clkbuf_16  met4   0.35             950         950              0.578             0.350      0.608
+=========  =====  ===============  ==========  ===============  ================  =========  =================
+
+Repair puts repeaters on every wire longer than the buf_8 pitch (595 um),
+and after each repair of placement, scan, clock tree and ECO, a net that
+still spans more than the plan's pitch (850 um from its driver to its
+farthest load) is driven by the plan's repeater: a smaller buffer or
+inverter is resized, and any other driver gets the repeater beside it. No
+buffer below size 4 therefore drives a wire over the pitch.
+
+The timing ECO on the routed layout runs in guarded rounds. Each round
+starts from the best layout so far, on parasitics that sign-off's extractor
+writes from it at maximum and minimum RC. A sizing round first sizes every
+buffer on a net over 345 um (the buf_4 pitch) to the plan and steps up the
+drivers of nets over their slew limit, in up to four passes, then resizes
+cells and swaps pins for setup and adds hold buffers; the nets keep their
+extracted routes. A design round is two steps, judged at its end: the same
+sizing, a repair of slew and load by buffers for what sizing could not mend,
+then a sizing step on that step's own extraction, which takes up the setup
+that the new routes lost. Neither kind moves the cells that it leaves alone
+or places again, each routes only the nets on the cells that it added or
+changed, and each notes the slack that it foresees on the paths that it
+repairs. The routed result is extracted again and judged: setup WNS and TNS
+at ss and hold WNS and TNS at ss and ff, in both modes, the pins over their
+slew and capacitance limits, the router's violations, antenna violations and
+wiring faults. The round is kept only if no figure is worse than the best
+layout's (a WNS or TNS by more than 1 ps, a count at all); otherwise it is
+reverted and the next round starts from the best layout. The rounds are
+sizing, design, design and sizing, and end early when the best layout meets
+every figure. A round with setup repair by new buffers re-laid the worst
+paths and routed them 1.3 to 1.5 ns below its estimate (runs 24, 25 and 27),
+so none is among them.
 
 Test
 ----
