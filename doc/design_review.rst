@@ -311,3 +311,77 @@ on estimated wire lengths or on the typical SRAM Liberty.
      - No change: the write fences that would have needed the wider span
        were dropped after run 14.
      - none
+   * - L1
+     - The ECO took each round's result as it came: run 22 stood at
+       -0.203 ns before its fourth round and ended at -1.154 ns after it.
+     - high
+     - Each round is extracted and judged (setup WNS and TNS at ss, hold
+       WNS and TNS at ss and ff, both modes, slew and capacitance pins,
+       router, antenna and wiring faults) and kept only if no figure is
+       worse than the best layout's; a reverted round leaves the best
+       layout in place. The log names each round's verdict and the figures
+       that decided it.
+     - ``make eco-bad`` (a round made worse is reverted); ECO log of run 31
+   * - L2
+     - The first round of every run made slack worse while it rerouted up
+       to 14,666 nets: its repair moved cells and placed again, and setup
+       repair by new buffers routed 1.3 to 1.5 ns below its estimate
+       (runs 22, 24, 25, 27).
+     - high
+     - Rounds repair without moving unchanged cells or placing again, and
+       reroute only the nets on cells that they add or change. Setup is
+       repaired by sizing and pin swaps; slew first by sizing, then by
+       buffers in a design step whose setup a sizing step on its own
+       extraction takes up before the round is judged.
+     - ECO log of run 31 (nets rerouted and estimate against extraction
+       per round)
+   * - L3
+     - The layout's estimates took the platform's wire capacitance, about
+       1.5 times below sign-off's extraction, so the clock stage was 1.3 to
+       1.7 ns more hopeful than the route, and die-crossing nets were left
+       to repair with buffers of 1.1 to 2.3 ns (runs 17 to 22).
+     - high
+     - The estimates scale the capacitance by 1.5 (measured 1.49 on 2,939
+       nets); a repeater plan from Liberty and the layers' RC sets the
+       wire bound (595 um) and the repeater (buf_12 every 850 um); the ECO
+       sizes every buffer on a net over 345 um to the plan. Without the
+       scale the same flow routed at -2.08 ns (run 26), with it at -0.72
+       to -0.83 ns (runs 24 and 25).
+     - stage logs of run 31; worst repair buffer at the final stage
+   * - L4
+     - The ring mux alone drove the ring's roots (370 fF against 340, 1.65
+       ns of slew), and shift port skew on clk_scan was 1.554 ns (limit
+       1.2) at the ring's registers (run 20).
+     - high
+     - A clkbuf_16 beside the mux drives the roots. Sign-off's clocks group
+       passes on runs 22 and 27, the ring mux's load no longer fails the
+       electrical group.
+     - ``signoff run --only clocks,electrical`` on runs 22 and 27
+   * - L5
+     - Three npc.2 errors, each where an o21ai, whose implant reaches its
+       right edge, abuts an and2_0, whose implant starts 0.16 um inside its
+       left edge (runs 17 and 20).
+     - medium
+     - and2_0 is barred in synthesis and in every repair; the final stage
+       fails on any and2_0 and counts 0. Sign-off's drc group passes with
+       no error on run 27's layout.
+     - ``signoff run --only drc`` on run 27; final stage log
+   * - L6
+     - The flow's per-corner views read hold -0.045 ns at tt and -0.037 ns
+       at ff at link inputs, from constraints without their driving cells,
+       where sign-off found hold met (run 20).
+     - low
+     - A timing session per corner reads both modes' constraints whole, as
+       sign-off does; only the Liberty views drop the driving cells. Hold
+       is met at every corner (run 27: +0.238, +0.121 and +0.052 ns).
+     - routed slack check on the final stage's timing sessions
+   * - L7
+     - The clock stage's global route overflowed by 8,227 tracks with no
+       split by net class (run 22).
+     - medium
+     - The clock stage reports its overflow by class. The repair at the
+       scaled capacitance adds buffers, and the overflow rose to 21,590
+       tracks, the clock nets' share from 150 to 287 tracks (runs 22 and
+       25), against the aim of no rise; detailed routing ends with no
+       violation. Open: the read channel and the trunk's nets.
+     - overflow line of the clock stage
