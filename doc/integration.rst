@@ -7,10 +7,11 @@ serializers on its north edge, with the register ring entering and leaving on
 its west edge. Its logic runs on a regionally gated clk_core trunk, with a
 register ring on clk_ring and a scan mode on clk_scan.
 
-The block is not signed off. Its measured figures are those of run 20 (flow
-of commit 37322b1, RTL of commit 9dd5b77) and of its sign-off. They stand in
-the tables of Figures and open items at the end, each beside the run that
-gave it.
+Its measured figures are those of run 31, the layout of release 1.1 (flow
+of commit ede9ff4, RTL of commit 9dd5b77), and of its sign-off; sections
+that name run 20 describe that earlier layout, whose floorplan, pins and
+power grid run 31 keeps. They stand in the tables of Figures and open items
+at the end, each beside the run that gave it.
 
 Outline
 -------
@@ -395,9 +396,9 @@ and the bank power of 5 mW each that the IR analysis takes.
 Figures and open items
 ----------------------
 
-These are the figures of run 20 (flow of commit 37322b1, RTL of commit
-9dd5b77) and of its sign-off by ``make signoff`` on that build
-(runs/r15_signoff.rst). The block is not signed off.
+These are the figures of run 31 (flow of commit ede9ff4, RTL of commit
+9dd5b77) and of its sign-off by ``make signoff SIGNOFF_ARGS=--record`` on
+that build (runs/r16_release_1_1.rst).
 
 Layout and power:
 
@@ -406,12 +407,13 @@ Figure                                   Value                                  
 =======================================  =====================================  ======================
 die area                                 6.272 mm2 (limit 6.36 mm2)             floorplan
 core area                                6.139 mm2                              floorplan
-synthesized cells                        81,527                                 sign-off of run 20
-cell area after the tree and the ECO     1.196 mm2                              sign-off of run 20
-power, bench workload                    274.1 mW (estimate for the banks)      sign-off of run 20
-static IR drop                           within 3% per rail, at 5 mW for each   sign-off of run 20
+synthesized cells                        81,345                                 sign-off of run 31
+cell area after the tree and the ECO     1.260 mm2                              sign-off of run 31
+power, bench workload                    281.1 mW (estimate for the banks)      sign-off of run 31
+static IR drop                           within 3% per rail, at 5 mW for each   sign-off of run 31
                                          bank (estimate)
-router DRC violations                    0                                      run 20
+router DRC violations                    0                                      run 31
+sign-off DRC and LVS                     no violation                           sign-off of run 31
 =======================================  =====================================  ======================
 
 Timing on the extracted layout:
@@ -419,11 +421,10 @@ Timing on the extracted layout:
 =======================================  =====================================  ======================
 Figure                                   Value                                  Run
 =======================================  =====================================  ======================
-setup slack, worst                       +0.060 ns                              sign-off of run 20
-hold slack, worst                        +0.055 ns                              sign-off of run 20
-hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 20
-port skew                                met in func; in shift 1.554 ns at the  sign-off of run 20
-                                         ring's registers (limit 1.2 ns)
+setup slack, worst                       +0.066 ns                              sign-off of run 31
+hold slack, worst                        +0.051 ns                              sign-off of run 31
+hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 31
+port skew, clock slew                    met in both modes                      sign-off of run 31
 =======================================  =====================================  ======================
 
 Clock, from our clock report on the routed layout with each corner's
@@ -432,20 +433,17 @@ extraction, with the 5% derates:
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   Limit       ss          tt          ff
 =======================================  ==========  ==========  ==========  ==========
-clk_core insertion                       4.5 ns      4.603 ns    2.503 ns    1.637 ns
-clk_core skew                            0.6 ns      0.367 ns    0.224 ns    0.155 ns
-spread at the regional gate clones       0.2 ns      0.366 ns    0.224 ns    0.141 ns
+clk_core insertion                       4.5 ns      4.874 ns    2.647 ns    1.729 ns
+clk_core skew                            0.6 ns      0.374 ns    0.229 ns    0.143 ns
+spread at the regional gate clones       0.2 ns      0.578 ns    0.275 ns    0.179 ns
 =======================================  ==========  ==========  ==========  ==========
 
-All three rows are from run 20. The stage budget of the latest path is given
-in the specification (section Insertion budget).
+All three rows are from run 31. The stage budget of the latest path is given
+in the specification (section Insertion budget) for run 20's tree.
 
 What is open, each with its figure:
 
-- clk_core insertion of 4.603 ns against 4.5 ns at ss, and the spread at the
-  clones of 0.366 ns at ss and 0.224 ns at tt against 0.2 ns (run 20).
-- The ring's clock in run 20: its mux drives 370 fF at 1.65 ns of slew, and
-  in shift its registers come 1.55 ns after the mean, against a port skew
-  limit of 1.2 ns (sign-off of run 20). The current flow puts a clkbuf_16
-  beside the mux.
-- Three npc.2 spacing errors beside and2_0 cells (sign-off of run 20).
+- clk_core insertion of 4.874 ns against 4.5 ns at ss, and the spread at the
+  clones of 0.578 ns at ss and 0.275 ns at tt against 0.2 ns (run 31).
+- The equivalence of the routed netlist, which eqcheck does not decide
+  within its budget; sign-off's own equivalence check passes.
