@@ -46,4 +46,14 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 20   37322b1   sign-off     +0.060     0         +0.055               3      --record, SIGNOFF FAIL
 21   5a0985a   final        -0.376     -0.725    +0.225     8,121     0      ins. 4.594, 62 slew pins
 22   acec8a6   final        -1.154     -1.154    +0.275               0      last ECO round diverged
+23   (flow)    route        -1.475     -189                 10,504    0      long-net rule at 345 um
+24   (flow)    route        -0.831     -12.0     -0.097     12,823    0      capacitance x1.5
+24   (flow)    ECO          -0.862     -15.0     -0.013 ff                   full round reverted
+25   (flow)    route        -0.715     -3.76     -0.053     21,590    0      placer on platform RC
+26   (flow)    route        -2.076     -190      +0.351     10,686    0      without the scale
+27   (flow)    final        +0.063     0         +0.052 ff            0      1,499 slew pins
+31   ede9ff4   after scan   +0.419     0         +0.056 ff  9,757            57% utilization, ovfl placed
+31   ede9ff4   final        +0.066     0         +0.051 ff  21,590    0      two ECO rounds, both kept
+31   33bfe43   sign-off     +0.066     0         +0.051               0      --record, stale row only
+31   5d5531e   release      +0.066     0         +0.051               0      clean checkout, SIGNOFF PASS
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

@@ -160,6 +160,21 @@ ff      1.729 ns   0.143 ns   0.179 ns
 Insertion at ss and the spread at ss and tt miss (limits 4.5 and 0.2 ns);
 both rose from run 20 (4.603 and 0.366 ns at ss), which is not yet traced.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+5d5531e with an empty build folder rebuilt every stage from synthesis; the
+ECO chose 5_eco_2 again and the final setup was +0.066 ns, as in run 31::
+
+  PASS  slack        48 of 48 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  drc          3 of 3 items passed, 2837 s
+  PASS  record       17 of 17 items passed
+  figures: synth_cells=81345 cell_area_um2=1.2595e+06 power_mw=281.1
+    setup_slack_ns=0.065968 hold_slack_ns=0.051338 timed_endpoints=69614
+  SIGNOFF PASS cordelia_tcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 What stays open
 ---------------
 
