@@ -190,6 +190,16 @@ if {$eco_kind eq "full"} {
 }
 repeat_long_nets eco
 
+# ANTENNAS
+# tools/eco_rounds.sh runs the strict antenna check (flow/antenna_check.tcl)
+# on the layout that the round starts from; each pin that it lists gets a
+# diode and its net is laid again.
+set strict_report $RESULTS_DIR/$eco_from.antennas
+if {![file exists $strict_report.count] || [file mtime $strict_report.count] < [file mtime $RESULTS_DIR/$eco_from.def]} {
+  error "$strict_report.count is missing or older than $eco_from.def"
+}
+set antenna_nets [add_antenna_diodes $strict_report sky130_fd_sc_hd__diode_2 antenna_$eco_to]
+
 # The guard's bad case (make eco-bad) makes the round worse here.
 set after_repair [setting_from_env ECO_AFTER_REPAIR ""]
 if {$after_repair ne ""} {
@@ -264,7 +274,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $rejoined {
+foreach name [concat $rejoined $::slew_reroute_nets $antenna_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set touched $name $net

@@ -60,8 +60,12 @@ foreach mode $modes {
     figure hold_tns_${mode}_$corner [format %.4f [total_negative_slack -min -scene ${corner}_$mode]]
   }
 }
+# Slew and load are counted with the case analysis on scan_en and test_mode
+# lifted, as sign-off's electrical check judges those nets too.
+lift_control_cases
 figure max_slew_pins [sta::max_slew_violation_count]
 figure max_cap_pins [sta::max_capacitance_violation_count]
+restore_control_cases
 
 drt::check_drc -output_file $REPORTS_DIR/$name.judge_drc.rpt
 set drc_count 0
@@ -77,6 +81,19 @@ if {$drc_count == 0 && [file size $REPORTS_DIR/$name.judge_drc.rpt] > 0} {
 }
 figure router_drc $drc_count
 figure antenna_nets [check_antennas -report_file $REPORTS_DIR/$name.judge_antennas.rpt]
+# The strict count comes from flow/antenna_check.tcl, which tools/eco_rounds.sh
+# runs on the same DEF beside the extraction.
+set strict $RESULTS_DIR/$name.antennas.count
+if {![file exists $strict] || [file mtime $strict] < [file mtime $RESULTS_DIR/$name.def]} {
+  error "$strict is missing or older than $name.def"
+}
+set channel [open $strict]
+set line [string trim [read $channel]]
+close $channel
+if {![regexp {^antenna_nets ([0-9]+)$} $line -> strict_count]} {
+  error "$strict: cannot read '$line'"
+}
+figure antenna_nets_strict $strict_count
 figure wiring_faults [check_wiring]
 
 # REPAIRED PATHS

@@ -84,10 +84,38 @@ proc next_size {master} {
   return [lindex $best 0]
 }
 
+# CONTROL PORTS
+# scan_en and test_mode are held by case analysis in both modes, so the timer
+# gives their buffer trees no slew, while sign-off's electrical check judges
+# those nets' slew all the same (a scan_en repair pair at 2.64 ns at ss in
+# run 45, which the ECO had not seen). The slew and load counts and the slew
+# sizing lift that case analysis; restore_control_cases reads the modes'
+# constraints again.
+proc lift_control_cases {} {
+  global modes SCAN_ENABLE_PORT
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports [list $SCAN_ENABLE_PORT test_mode]]
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc restore_control_cases {} {
+  global modes
+  read_mode_constraints $modes
+}
+
+# Nets over their slew limit whose driver cannot be sized up (an or2_4, the
+# largest of its family) are laid again by the router: the two such nets of
+# run 45 had routed detours of 0.35 pF over 70 and 130 um. The ECO adds them
+# to the nets whose wires it takes up.
+set ::slew_reroute_nets {}
+
 proc size_for_slew {stage} {
   global DONT_USE_CELLS
   set block [ord::get_db_block]
   set total 0
+  lift_control_cases
   for {set pass 1} {$pass <= 4} {incr pass} {
     set text ""
     with_output_to_variable text { report_check_types -max_slew -violators }
@@ -122,6 +150,13 @@ proc size_for_slew {stage} {
       }
       set bigger [next_size $master]
       if {$bigger eq ""} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]
+              && [$net getSigType] eq "SIGNAL" && [$net getName] ni $::slew_reroute_nets} {
+            lappend ::slew_reroute_nets [$net getName]
+          }
+        }
         continue
       }
       set barred 0
@@ -142,7 +177,85 @@ proc size_for_slew {stage} {
       break
     }
   }
+  restore_control_cases
+  if {[llength $::slew_reroute_nets]} {
+    puts "slew sizing $stage: [llength $::slew_reroute_nets] nets over their slew limit with no larger driver, to be routed again: [join $::slew_reroute_nets {, }]"
+  }
   return $total
+}
+
+# ANTENNA DIODES
+# Each pin that the strict antenna check (flow/antenna_check.tcl) lists for
+# the layout that a round starts from gets a diode beside it, outside the
+# bank where the pin is a bank's, and its net is laid again, so that the
+# diode joins the pin's own lower metal. Reads the report REPORT and names
+# the diodes PREFIX_N; returns the names of the nets. A report line that is neither a net, a pin nor a ratio
+# stops the round.
+proc add_antenna_diodes {report diode_master prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_master]
+  if {$master eq "NULL"} {
+    error "no master $diode_master"
+  }
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set nets {}
+  set count 0
+  set net ""
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^Net: (\S+)$} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "$report: no net $name in the layout"
+      }
+      lappend nets $name
+      continue
+    }
+    if {[regexp {^Pin: +(\S+) } $line -> pin_name]} {
+      if {$net eq ""} {
+        error "$report: pin $pin_name before any net"
+      }
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "$report: no pin $pin_name in the layout"
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        # Step out of the bank through its nearest edge, 2 um beyond it.
+        set box [$inst getBBox]
+        set gap 2000
+        set sides [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
+      }
+      incr count
+      set diode [odb::dbInst_create $block $master ${prefix}_$count]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      continue
+    }
+    if {[regexp {^(Layer:|Partial area ratio:|Cumulative area ratio:|Required ratio:)} $line]} {
+      continue
+    }
+    error "$report: cannot read '$line'"
+  }
+  puts "eco: [llength $nets] nets in the strict antenna check, $count diodes added: [join $nets {, }]"
+  return $nets
 }
 
 # The core reset tree is built by script and kept dont_touch, but two of its

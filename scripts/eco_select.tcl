@@ -24,7 +24,7 @@ foreach mode {func shift} {
     lappend SLACKS hold_wns_${mode}_$corner wns hold_tns_${mode}_$corner tns
   }
 }
-set COUNTS {max_slew_pins max_cap_pins router_drc antenna_nets wiring_faults}
+set COUNTS {max_slew_pins max_cap_pins router_drc antenna_nets antenna_nets_strict wiring_faults}
 set INFORMATION {repaired_paths estimate_deviation_max}
 
 proc fail {message} {
