@@ -51,14 +51,21 @@ extract() {
       openroad -no_init -threads 1 -exit flow/extract.tcl > "$logs/${db}_extract_$rc.log" 2>&1 &
     pids="$pids $!"
   done
+  # The strict antenna check (OpenROAD) of the same DEF, which the judge
+  # counts and the next round mends.
+  rm -f "$dir/$db.antennas" "$dir/$db.antennas.count"
+  ANTENNA_DEF=$dir/$db.def ANTENNA_OUT=$dir/$db.antennas \
+    openroad -no_init -threads 2 -exit flow/antenna_check.tcl > "$logs/${db}_antennas.log" 2>&1 &
+  pids="$pids $!"
   for pid in $pids; do
     wait "$pid" || failed=1
   done
   if [ $failed -ne 0 ]; then
-    tail -n 5 "$logs/${db}_extract_"*.log
+    tail -n 5 "$logs/${db}_extract_"*.log "$logs/${db}_antennas.log"
     die "extraction of $db"
   fi
-  say "eco extract $db: $(( $(date +%s) - began )) s"
+  [ -s "$dir/$db.antennas.count" ] || die "the strict antenna check of $db wrote no count"
+  say "eco extract $db: $(( $(date +%s) - began )) s, $(grep -h '^strict antenna check' "$logs/${db}_antennas.log")"
 }
 
 judge() {
