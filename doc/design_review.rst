@@ -444,7 +444,7 @@ on estimated wire lengths or on the typical SRAM Liberty.
        open and listed.
      - ``make check-floorplan`` and ``check-floorplan-bad``
    * - M7
-     - eqcheck does not decide the routed netlist against the RTL.
+     - The equivalence tool does not decide the routed netlist against the RTL.
      - medium
      - The synthesized netlist is proved against the RTL and the routed
        netlist against the synthesized one (scan_en and test_mode at 0),
@@ -453,3 +453,16 @@ on estimated wire lengths or on the typical SRAM Liberty.
        any state, so the chain is not a strict transitive proof.
      - ``make equivalence``, ``equivalence-layout`` and
        ``equivalence-layout-bad`` in CI
+   * - M8
+     - The ECO's judge passed two layouts that sign-off failed: an SRAM
+       address net whose met4 jog the layout tool's antenna check credits
+       with the driver's diffusion (run 41), and a scan_en buffer pair at
+       2.74 ns of slew that case analysis hid from the timer (run 45).
+     - high
+     - Every ECO round is judged by OpenROAD's antenna check of its DEF as
+       well, and mends each listed pin with a diode and a new route; slew
+       and load are counted and sized with the case analysis on scan_en and
+       test_mode lifted; a net whose driver has no larger size is routed
+       again. Run 46 met every figure in three rounds, and sign-off's
+       antenna and electrical groups pass on it.
+     - runs/r18, run 46; the diode repair on run 41's layout

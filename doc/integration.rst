@@ -7,13 +7,13 @@ serializers on its north edge, with the register ring entering and leaving on
 its west edge. Its logic runs on a regionally gated clk_core trunk, with a
 register ring on clk_ring and a scan mode on clk_scan.
 
-Its measured figures are those of run 31, the layout of release 1.1 (flow
-of commit ede9ff4, RTL of commit 9dd5b77), and of its sign-off; sections
-that name run 20 describe that earlier layout, whose floorplan, pins and
-power grid run 31 keeps. They stand in the tables of Figures and open items
-at the end, each beside the run that gave it. The clock work since then
-(runs 32 to 45, runs/r17_clock_rise.rst) has no release yet, so these notes
-and the hand-off views stay those of release 1.1.
+Its measured figures are those of run 46, the layout of release 1.2 (flow
+and commit 79688b5, RTL of commit 9dd5b77), and of its release sign-off;
+sections that name run 20 describe that earlier layout, whose floorplan,
+pins and power grid run 46 keeps. They stand in the tables of Figures and
+open items at the end, each beside the run that gave it. Release 1.1 (run
+31, commit 5d5531e) differs in its clock tree below the taps and in its
+ECO (runs/r17_clock_rise.rst, runs/r18_release_1_2.rst).
 
 Outline
 -------
@@ -399,9 +399,9 @@ and the bank power of 5 mW each that the IR analysis takes.
 Figures and open items
 ----------------------
 
-These are the figures of run 31 (flow of commit ede9ff4, RTL of commit
-9dd5b77) and of its sign-off by ``make signoff SIGNOFF_ARGS=--record`` on
-that build (runs/r16_release_1_1.rst).
+These are the figures of run 46 (flow of commit 79688b5, RTL of commit
+9dd5b77), built from a clean checkout, and of its sign-off by ``make signoff
+SIGNOFF_ARGS=--release`` on that build (runs/r18_release_1_2.rst).
 
 Layout and power:
 
@@ -410,15 +410,15 @@ Figure                                   Value                                  
 =======================================  =====================================  ======================
 die area                                 6.272 mm2 (limit 6.36 mm2)             floorplan
 core area                                6.139 mm2                              floorplan
-starting utilization                     50.9% (planned 54% within 2 points)    floorplan of run 31
-utilization after scan stitching         56.9%                                  run 31
-synthesized cells                        81,345                                 sign-off of run 31
-cell area after the tree and the ECO     1.260 mm2                              sign-off of run 31
-power, bench workload                    281.1 mW (estimate for the banks)      sign-off of run 31
-static IR drop                           within 3% per rail, at 5 mW for each   sign-off of run 31
+starting utilization                     50.9% (planned 54% within 2 points)    floorplan of run 46
+utilization after scan stitching         57.1% (the placer's figure)             run 46
+synthesized cells                        81,345                                 sign-off of run 46
+cell area after the tree and the ECO     1.259 mm2                              sign-off of run 46
+power, bench workload                    279.2 mW (estimate for the banks)      sign-off of run 46
+static IR drop                           within 3% per rail, at 5 mW for each   sign-off of run 46
                                          bank (estimate)
-router DRC violations                    0                                      run 31
-sign-off DRC and LVS                     no violation                           sign-off of run 31
+router DRC violations                    0                                      run 46
+sign-off DRC and LVS                     no violation                           sign-off of run 46
 =======================================  =====================================  ======================
 
 Timing on the extracted layout:
@@ -426,10 +426,10 @@ Timing on the extracted layout:
 =======================================  =====================================  ======================
 Figure                                   Value                                  Run
 =======================================  =====================================  ======================
-setup slack, worst                       +0.066 ns                              sign-off of run 31
-hold slack, worst                        +0.051 ns                              sign-off of run 31
-hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 31
-port skew, clock slew                    met in both modes                      sign-off of run 31
+setup slack, worst                       +0.056 ns                              sign-off of run 46
+hold slack, worst                        +0.055 ns                              sign-off of run 46
+hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 46
+port skew, clock slew                    met in both modes                      sign-off of run 46
 =======================================  =====================================  ======================
 
 Clock, from our clock report on the routed layout with each corner's
@@ -438,17 +438,18 @@ extraction, with the 5% derates:
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   Limit       ss          tt          ff
 =======================================  ==========  ==========  ==========  ==========
-clk_core insertion                       4.5 ns      4.874 ns    2.647 ns    1.729 ns
-clk_core skew                            0.6 ns      0.374 ns    0.229 ns    0.143 ns
-spread at the regional gate clones       0.2 ns      0.578 ns    0.275 ns    0.179 ns
+clk_core insertion                       4.5 ns      4.659 ns    2.551 ns    1.686 ns
+clk_core skew                            0.6 ns      0.320 ns    0.197 ns    0.140 ns
+spread at the regional gate clones       0.2 ns      0.249 ns    0.159 ns    0.102 ns
 =======================================  ==========  ==========  ==========  ==========
 
-All three rows are from run 31. The stage budget of the latest path is given
-in the specification (section Insertion budget) for run 20's tree.
+All three rows are from run 46. The stage budget of the latest path is given
+in the specification (section Insertion budget) for run 41, whose trunk
+run 46 keeps.
 
 What is open, each with its figure:
 
-- clk_core insertion of 4.874 ns against 4.5 ns at ss, and the spread at the
-  clones of 0.578 ns at ss and 0.275 ns at tt against 0.2 ns (run 31).
-- The equivalence of the routed netlist, which eqcheck does not decide
-  within its budget; sign-off's own equivalence check passes.
+- clk_core insertion of 4.659 ns against 4.5 ns at ss, and the spread at the
+  clones of 0.249 ns at ss against 0.2 ns (run 46); tt and ff meet both.
+  The hand-off's trunk tap report fails at ss for that spread.
+- The floorplan's starting utilization, 50.9% against 54% within 2 points.

@@ -457,8 +457,13 @@ or places again, each routes only the nets on the cells that it added or
 changed, and each notes the slack that it foresees on the paths that it
 repairs. The routed result is extracted again and judged: setup WNS and TNS
 at ss and hold WNS and TNS at ss and ff, in both modes, the pins over their
-slew and capacitance limits, the router's violations, antenna violations and
-wiring faults. The round is kept only if no figure is worse than the best
+slew and capacitance limits with scan_en and test_mode free of their case
+analysis (sign-off judges those nets' slew too), the router's violations,
+antenna violations by the layout tool's check and by OpenROAD's check of the
+DEF (which credits only diffusion joined below a gate's own metal), and
+wiring faults. Each round gives every pin that OpenROAD's check lists a
+diode beside it and routes its net again, and routes again every net over
+its slew limit whose driver has no larger size. The round is kept only if no figure is worse than the best
 layout's (a WNS or TNS by more than 1 ps, a count at all); otherwise it is
 reverted and the next round starts from the best layout. The rounds are
 sizing, design, design and sizing, and end early when the best layout meets

@@ -69,4 +69,11 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 45   1a7209c   final        +0.078     0         +0.055 ff            0      ins. 4.663, spread 0.253
 45   1a7209c   sign-off                                                      electrical, antenna only:
                                                                              ECO slew pair fails
+46   79688b5   route        -1.010     -9.23     +0.121     17,097    0      as run 45 up to the balance
+46   79688b5   ECO                                                           strict antennas, free control
+                                                                             ports: 3 rounds, all met
+46   79688b5   final        +0.056     0         +0.055 ff            0      ins. 4.659, spread 0.249
+46   79688b5   release      +0.056     0         +0.055               0      clean checkout, SIGNOFF PASS
+47   (flow)    balance                                                       clkbuf_8 spurs, spread
+                                                                             0.234, ins. 4.760
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
