@@ -440,8 +440,9 @@ on estimated wire lengths or on the typical SRAM Liberty.
      - medium
      - The check holds the synthesized cells and the banks over the core to
        54% within 2 points and prints the placed figure beside it; a halved
-       core fails it. Run 31's floorplan starts at 50.9%, so the check is
-       open and listed.
+       core fails it. The floorplans of runs 31 and 46 start at 50.9%, so
+       the check is open and listed. Run 48's 5.791 mm2 core starts at
+       54.0%, but its ECO did not route clean (runs/r18).
      - ``make check-floorplan`` and ``check-floorplan-bad``
    * - M7
      - The equivalence tool does not decide the routed netlist against the RTL.

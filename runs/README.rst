@@ -76,4 +76,7 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 46   79688b5   release      +0.056     0         +0.055               0      clean checkout, SIGNOFF PASS
 47   (flow)    balance                                                       clkbuf_8 spurs, spread
                                                                              0.234, ins. 4.760
+48   (flow)    route        -0.188     -0.98     +0.124     32,984    0      core at 54% (4,690 um die)
+48   (flow)    ECO                                                           rounds 1, 2 reverted: 16 and
+                                                                             14 DRC, stopped
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

@@ -143,6 +143,42 @@ top rose to 3.506 ns (3.490), and insertion at the balance to 4.760 ns
 a loss of insertion, so they did not go on to the ECO and the settings
 stay.
 
+Run 48: the core at 54% starting utilization
+--------------------------------------------
+
+The floorplan starts at 50.9% because the core was sized from the plan's
+estimate of 3.3 mm2 of cells and banks; the synthesized cells and banks are
+3.125 mm2. Run 48 tried the core that holds them at 54%: the die 280 um
+narrower (4,690 x 1,262 um, core 4,669 x 1,240.32 um, 5.791 mm2), the wings
+of banks at their places from the core's edges, so that only the centre
+column shrank. It was built through the ECO in its own folder from main's
+flow with only the two outline settings changed, on six threads.
+
+================================  ==============  ==============
+Figure                            run 46          run 48
+================================  ==============  ==============
+starting utilization              50.9%           54.0% (passes)
+setup after scan, ss              +0.419 ns       +0.396 ns
+clock stage overflow (clock)      16,849 (226)    31,615 (546)
+clock stage insertion, ss         4.800 ns        4.710 ns
+route overflow                    17,097          32,984
+setup after route, ss             -1.010 ns       -0.188 ns
+detailed route violations         0               0
+spur spread after the balance     0.256 ns        0.225 ns
+insertion after the balance       4.742 ns        4.581 ns
+================================  ==============  ==============
+
+Shorter wires gave a much better start to the ECO (-0.19 ns, against the aim
+of -0.3 ns), but the ECO could not route its changes in the narrower centre:
+round 1 (sizing, 3,655 nets routed again, 11 minutes) met setup at +0.057 ns
+and hold at +0.054 ns, but its detailed route stopped at 16 violations, with
+2 wiring faults and 303 nets over an antenna limit, and round 2 (design,
+3,905 nets, 21 minutes) at 14 violations, 1 wiring fault and 65 antenna
+nets. The guard reverted both, and the run was stopped there as not
+converging. The outline stays 4,970 um wide. What a 54% core needs is an
+ECO that routes in the crowded centre: fewer nets routed again in a round,
+or room kept for the ECO's cells in the centre column.
+
 What stays open
 ---------------
 
@@ -150,7 +186,8 @@ What stays open
   gate clones at ss, 0.249 ns against 0.2 (clock_targets in
   signoff/pending, with every attempt). tt and ff meet every clock target.
 - The floorplan's starting utilization, 50.9% against 54% within 2 points
-  (start_utilization).
+  (start_utilization). Run 48's 54% core routed and balanced better but its
+  ECO rounds did not route clean.
 - The ECO's start, -0.949 ns against the aim of -0.3 ns, and the clock
   stage's overflow, 16,849 tracks with a clock share of 226, against no
   clock overflow.
