@@ -175,7 +175,11 @@ and hold at +0.054 ns, but its detailed route stopped at 16 violations, with
 2 wiring faults and 303 nets over an antenna limit, and round 2 (design,
 3,905 nets, 21 minutes) at 14 violations, 1 wiring fault and 65 antenna
 nets. The guard reverted both, and the run was stopped there as not
-converging. The outline stays 4,970 um wide. What a 54% core needs is an
+converging. Fifteen of round 1's sixteen violations are shorts, all between
+x = 2,300 and 2,460 um and y = 665 and 726 um, where the centre column meets
+the read channel. Of its 303 antenna nets, 77 are link and scan input port
+nets, whose routes from the pin to the port buffer were laid again without
+a diode or a bridge (side-area ratios of 900 to 1,900 against 400). The outline stays 4,970 um wide. What a 54% core needs is an
 ECO that routes in the crowded centre: fewer nets routed again in a round,
 or room kept for the ECO's cells in the centre column.
 
