@@ -218,10 +218,17 @@ west, east     1/4, 3/4               delay cells and tap drivers at the branch 
 centre         1/2                    delay cells and tap drivers at the centre
 =============  =====================  ==============================================
 
-The trunk has one clkbuf_16 a run, each at the start of the wire that it
-drives. A tap driver (clkbuf_16) drives up to 16 spur buffers. The four
+The north run has one clkbuf_16 at its start. Each branch is a single
+clkinv_16 at the centre, and every tap fed by a branch has clkinv_16 tap
+drivers, up to 14 spur buffers each, so that the clock reaches every spur
+true. The centre's tap drivers are clkbuf_16 with up to 10 spur buffers. A
+clkinv_16 takes a third of a clkbuf_16's intrinsic delay but loads its
+driver with 0.041 pF, five times as much, so only the stages that drive the
+long branch and tap runs invert (``scripts/trunk_budget.py``). The four
 front-end taps are the latest taps of the trunk, so the other three are
-delayed by delay cells to the same arrival.
+delayed by buffer cells to the same arrival. Every path from clk_core or
+clk_scan to a gate clone, a sink or the ring mux's test input passes an even
+number of inverters, which the clock stage and our clock report check.
 
 Every clock gate of clk_core, regional or local, and the root of every free
 branch, stands as clones among its sinks. A clone drives one root cell beside
@@ -237,7 +244,9 @@ stands at the tap and drives the wire out to up to three clones within
 400 um. No spur runs more than about 620 um along the die. The spurs are
 brought to one arrival by delay cells at the tap, in front of each spur
 buffer, and by the size of the cell next to the spur buffer, so that every
-clone sees the same clock arrival. Below the clones, each tree is delayed by
+clone sees the same clock arrival. An early spur may take a clkbuf_8 as its
+spur buffer, a step finer than a delay cell; the latest spurs keep their
+clkbuf_16. Below the clones, each tree is delayed by
 delay cells right below its clone up to the 90th percentile of the trees'
 latest sinks, and early leaf cells by small delay cells in front of them.
 The trunk, tap, spur and pad nets take a routing rule of double width and

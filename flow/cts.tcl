@@ -48,31 +48,54 @@ proc output_net {inst} {
   return NULL
 }
 
+# INVERSIONS
+# The trunk may invert, so every trunk net carries its count of inversions
+# from the root mux modulo two. A tap whose feed is inverted takes an
+# inverting driver, and every gate clone and the ring mux must see the clock
+# true.
+array set inverted {}
+proc inverting {master} {
+  return [expr {[$master findMTerm Y] ne "NULL" && [$master findMTerm X] eq "NULL"}]
+}
+
+proc cell_output {inst} {
+  set iterm [$inst findITerm X]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm Y]
+  }
+  return $iterm
+}
+
 # A trunk cell is fixed on the row at (x, y), driven by the given net, and
 # drives a new net of its own name.
 proc trunk_cell {master name x y input} {
-  global trunk_cells trunk_nets
+  global trunk_cells trunk_nets inverted
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input
   set net [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm X] connect $net
+  [cell_output $inst] connect $net
   $net setSigType CLOCK
+  set inverted([$net getName]) [expr {$inverted([$input getName]) ^ [inverting $master]}]
   fix_on_row $inst $x $y
   lappend trunk_cells $inst
   lappend trunk_nets $net
   return $net
 }
 
-# Buffers spaced evenly from one point to the next, the first on the start
+# Cells spaced evenly from one point to the next, the first on the start
 # point, so that each drives the wire ahead of it.
-proc trunk_run {name x0 y0 x1 y1 stages input} {
+proc trunk_run {name x0 y0 x1 y1 stages input {master ""}} {
   global TRUNK_BUFFER
+  if {$master eq ""} {
+    set master $TRUNK_BUFFER
+  }
   set net $input
   for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
     set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
-    set net [trunk_cell $TRUNK_BUFFER ${name}_[expr {$stage + 1}] $x $y $net]
+    set net [trunk_cell $master ${name}_[expr {$stage + 1}] $x $y $net]
   }
   return $net
 }
@@ -82,6 +105,7 @@ proc trunk_run {name x0 y0 x1 y1 stages input} {
 # clk_core pin.
 set root_mux [cell_named u_clk_mux_core.* *mux2*]
 set root_net [output_net $root_mux]
+set inverted([$root_net getName]) 0
 fix_on_row $root_mux $middle [expr {$core_y0 + 1.0}]
 set root_y [ord::dbu_to_microns [lindex [$root_mux getLocation] 1]]
 
@@ -118,8 +142,8 @@ foreach iterm [$root_net getITerms] {
 set branch_west [expr {$core_x0 + $core_width / 4.0}]
 set branch_east [expr {$core_x0 + 3 * $core_width / 4.0}]
 set centre_net [trunk_run trunk_north $middle $root_y $middle $trunk_y $TRUNK_NORTH_STAGES $root_net]
-set west_net [trunk_run trunk_west $middle $trunk_y $branch_west $trunk_y $TRUNK_BRANCH_STAGES $centre_net]
-set east_net [trunk_run trunk_east $middle $trunk_y $branch_east $trunk_y $TRUNK_BRANCH_STAGES $centre_net]
+set west_net [trunk_run trunk_west $middle $trunk_y $branch_west $trunk_y $TRUNK_BRANCH_STAGES $centre_net $TRUNK_BRANCH_CELL]
+set east_net [trunk_run trunk_east $middle $trunk_y $branch_east $trunk_y $TRUNK_BRANCH_STAGES $centre_net $TRUNK_BRANCH_CELL]
 set tap_net(u_gate_fe0) [trunk_run trunk_fe0 $branch_west $trunk_y [expr {$core_x0 + $core_width / 8.0}] $trunk_y $TRUNK_TAP_STAGES $west_net]
 set tap_net(u_gate_fe1) [trunk_run trunk_fe1 $branch_west $trunk_y [expr {$core_x0 + 3 * $core_width / 8.0}] $trunk_y $TRUNK_TAP_STAGES $west_net]
 set tap_net(u_gate_fe2) [trunk_run trunk_fe2 $branch_east $trunk_y [expr {$core_x0 + 5 * $core_width / 8.0}] $trunk_y $TRUNK_TAP_STAGES $east_net]
@@ -439,17 +463,23 @@ array set pad_stages [list centre $PAD_STAGES_CENTRE west $PAD_STAGES_BRANCH eas
 array set pad_cells {}
 
 proc build_pad {side} {
-  global pad_source pad_x pad_stages pad_cells trunk_y PAD_CELL TAP_DRIVER TAP_DRIVER_FANOUT spurs_of trunk_cells
+  global pad_source pad_x pad_stages pad_cells trunk_y PAD_CELL spurs_of trunk_cells inverted
+  global TAP_DRIVER TAP_DRIVER_FANOUT TAP_DRIVER_INVERTING TAP_DRIVER_INVERTING_FANOUT
   set net [set ::$pad_source($side)]
   set first [llength $trunk_cells]
   for {set stage 1} {$stage <= $pad_stages($side)} {incr stage} {
     set net [trunk_cell $PAD_CELL pad_${side}_$stage $pad_x($side) $trunk_y $net]
   }
+  lassign [expr {$inverted([$net getName]) ? [list $TAP_DRIVER_INVERTING $TAP_DRIVER_INVERTING_FANOUT] \
+    : [list $TAP_DRIVER $TAP_DRIVER_FANOUT]}] driver_cell fanout
   set spurs $spurs_of($side)
-  set drivers [expr {max(1, ([llength $spurs] + $TAP_DRIVER_FANOUT - 1) / $TAP_DRIVER_FANOUT)}]
+  set drivers [expr {max(1, ([llength $spurs] + $fanout - 1) / $fanout)}]
   set share [expr {([llength $spurs] + $drivers - 1) / $drivers}]
   for {set driver 0} {$driver < $drivers} {incr driver} {
-    set driver_net [trunk_cell $TAP_DRIVER tap_driver_${side}_[expr {$driver + 1}] $pad_x($side) $trunk_y $net]
+    set driver_net [trunk_cell $driver_cell tap_driver_${side}_[expr {$driver + 1}] $pad_x($side) $trunk_y $net]
+    if {$inverted([$driver_net getName])} {
+      error "tap driver of $side puts out the inverted clock"
+    }
     foreach spur [lrange $spurs [expr {$driver * $share}] [expr {($driver + 1) * $share - 1}]] {
       [$spur findITerm A] connect $driver_net
     }
@@ -463,7 +493,7 @@ proc remove_pad {side} {
     [$spur findITerm A] disconnect
   }
   foreach inst $pad_cells($side) {
-    set net [[$inst findITerm X] getNet]
+    set net [[cell_output $inst] getNet]
     set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
     set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
     odb::dbInst_destroy $inst
@@ -507,17 +537,42 @@ proc front_end_latest {scene} {
   return [latest_arrival_of $pins $scene]
 }
 
+# A pad cell in front of an inverting tap driver takes nearly twice its
+# planned delay, so a chain can swing between two counts. A count that comes
+# round again settles the chain on the tried count whose latest clone comes
+# nearest below the front end, or least past it.
+array set tried {}
+proc settled_count {side target} {
+  global tried
+  set best ""
+  foreach key [array names tried $side,*] {
+    set count [lindex [split $key ,] 1]
+    set miss [expr {$tried($key) - $target}]
+    set score [expr {$miss > 0.02 ? 10.0 + $miss : -$miss}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $count]
+    }
+  }
+  return [lindex $best 1]
+}
+
 set slow_scene [lindex $CLOCK_CORNERS 0]_[lindex $TIMING_MODES 0]
-for {set round 0} {$round < 4} {incr round} {
+set changed 1
+for {set round 0} {$round < 6 && $changed} {incr round} {
   estimate_parasitics -placement
   set target [front_end_latest $slow_scene]
   set changed 0
   foreach side {centre west east} {
     set stages $pad_stages($side)
     set side_time [latest_arrival_of [tap_clock_pins $side] $slow_scene]
+    set tried($side,$stages) $side_time
     set wanted [expr {max(0, $stages + int(floor(($target - $side_time) / $PAD_CELL_DELAY + 0.25)))}]
     puts [format "pad %s round %d: %d cells, latest clone at %.3f ns, latest front-end clone at %.3f ns" \
       $side $round $stages $side_time $target]
+    if {$wanted != $stages && [info exists tried($side,$wanted)]} {
+      set wanted [settled_count $side $target]
+      puts "pad $side round $round: settles on $wanted cells"
+    }
     if {$wanted != $stages} {
       remove_pad $side
       set pad_stages($side) $wanted
@@ -525,9 +580,9 @@ for {set round 0} {$round < 4} {incr round} {
       set changed 1
     }
   }
-  if {!$changed} {
-    break
-  }
+}
+if {$changed} {
+  error "the pad chains did not settle in $round rounds"
 }
 
 # SPUR BALANCE
@@ -772,7 +827,8 @@ if {[$ring_scan_pin getNet] eq "NULL"} {
   # From the west branch point along the read channel, then south in the
   # gap beside the banks. Taken at the fe0 tap, the ring landed 0.5 ns after
   # the core leaves with no delay cell at all.
-  set ring_feed_net [trunk_run ring_feed_west $branch_west $trunk_y [expr {$core_x0 + 20}] $trunk_y 1 $west_net]
+  set feed_cell [expr {$inverted([$west_net getName]) ? $RING_FEED_INVERTING : $TRUNK_BUFFER}]
+  set ring_feed_net [trunk_run ring_feed_west $branch_west $trunk_y [expr {$core_x0 + 20}] $trunk_y 1 $west_net $feed_cell]
   set ring_feed_net [trunk_run ring_feed_south [expr {$core_x0 + 20}] $trunk_y $ring_x $ring_y $RING_FEED_SOUTH_STAGES $ring_feed_net]
 }
 
@@ -784,6 +840,9 @@ proc build_ring_pad {stages} {
     set net [trunk_cell $PAD_CELL pad_ring_$stage $ring_x [expr {$ring_y + 2.72}] $net]
   }
   set ring_pad_cells [lrange $trunk_cells $first end]
+  if {$::inverted([$net getName])} {
+    error "the ring mux would take the inverted core clock in test mode"
+  }
   $ring_scan_pin connect $net
 }
 
@@ -791,7 +850,7 @@ proc remove_ring_pad {} {
   global ring_pad_cells ring_scan_pin trunk_cells trunk_nets
   $ring_scan_pin disconnect
   foreach inst $ring_pad_cells {
-    set net [[$inst findITerm X] getNet]
+    set net [[cell_output $inst] getNet]
     set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
     set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
     odb::dbInst_destroy $inst
@@ -1152,7 +1211,9 @@ foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
 repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH
-repair_timing -setup -hold -setup_margin $CTS_SETUP_MARGIN -hold_margin $CTS_HOLD_MARGIN
+# Pin swaps stay off here, since with them the repair rebuilt 741 cones of
+# logic for four gate enables and added 1,700 cells to the clock stage.
+repair_timing -setup -hold -skip_pin_swap -setup_margin $CTS_SETUP_MARGIN -hold_margin $CTS_HOLD_MARGIN
 repeat_long_nets cts
 
 # New cells keep a site free on each side, as in the eco: a hold buffer of

@@ -255,6 +255,11 @@ set CLOCK_CORNERS {ss tt ff}
 set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
 set TRUNK_NORTH_STAGES 1
 set TRUNK_BRANCH_STAGES 1
+# Each branch inverts, and so does every tap driver behind it and the ring
+# feed, since a clkinv_16 takes a third of a clkbuf_16's intrinsic delay
+# (scripts/trunk_budget.py). The centre keeps buffers.
+set TRUNK_BRANCH_CELL sky130_fd_sc_hd__clkinv_16
+set RING_FEED_INVERTING sky130_fd_sc_hd__clkinv_16
 set TRUNK_TAP_STAGES 0
 set CLOCK_NDR_NAME clock_trunk
 set CLOCK_NDR_WIDTH {met3 *2 met4 *2}
@@ -268,6 +273,10 @@ set TAP_DRIVER sky130_fd_sc_hd__clkbuf_16
 # A tap driver with 16 spur buffers was slower (0.78 ns at 0.21 pF in run 21)
 # and left the overflow along the read channel as it was, so it takes ten.
 set TAP_DRIVER_FANOUT 10
+# An inverting driver loads the branch with five times a clkbuf_16's input,
+# so there are fewer of them, each with more spurs.
+set TAP_DRIVER_INVERTING sky130_fd_sc_hd__clkinv_16
+set TAP_DRIVER_INVERTING_FANOUT 14
 set RING_PAD_STAGES 8
 # The ring's shift clock runs 700 um south beside the west banks, which in
 # one met4 piece broke the antenna ratio, so it has two stages.
@@ -293,8 +302,10 @@ set CLONE_SPAN 250
 # Spur buffers stand at the tap, each driving the wire out to a few clones.
 set SPUR_BUFFER sky130_fd_sc_hd__clkbuf_16
 # A clkbuf_8 spur on a routed 0.23 pF spur gave 0.60 ns of slew and slowed its
-# clone by 0.2 ns (run 20), so every spur buffer is a clkbuf_16.
-set SPUR_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_16}
+# clone by 0.2 ns (run 20). Only an early spur takes one, as a step finer than
+# a delay cell, since each spur takes the size that brings it nearest the
+# target and the latest spurs set it.
+set SPUR_TRIM_CELLS {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set SPUR_FANOUT 3
 set SPUR_SPAN 400
 set SPUR_TOLERANCE 0.05
@@ -373,10 +384,11 @@ set BALANCE_STEPS 4          ;# edits per leaf and round
 set BALANCE_CELL_COST 0.01   ;# ns of miss that an added cell counts as
 set BALANCE_ROUNDS 2
 # The spurs are balanced first. Their delay cells stand up to 70 um from the
-# spur buffer along the crowded read channel, and the spur buffers stay
-# clkbuf_16 (a clkbuf_8 gave 0.60 ns of slew on a routed spur in run 20).
-set SPUR_BALANCE_CELLS {sky130_fd_sc_hd__clkbuf_16}
-set SPUR_BALANCE_WINDOW 0.1
+# spur buffer along the crowded read channel. A spur more than the window
+# early may take a clkbuf_8 as its spur buffer, a step finer than any delay
+# cell. The spurs within the window keep their clkbuf_16.
+set SPUR_BALANCE_CELLS {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set SPUR_BALANCE_WINDOW 0.06
 set SPUR_BALANCE_SLACK 0.04
 set SPUR_BALANCE_REACH 150
 set SPUR_BALANCE_CELL_COST 0.03

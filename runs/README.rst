@@ -79,4 +79,12 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 48   (flow)    route        -0.188     -0.98     +0.124     32,984    0      core at 54% (4,690 um die)
 48   (flow)    ECO                                                           rounds 1, 2 reverted: 16 and
                                                                              14 DRC, stopped
+50   (flow)    clock tree   +0.238               +0.100 ff  18,401           inverting branch and tap
+                                                                             drivers, ins. 4.270
+51   (flow)    clock tree   +0.126               +0.100 ff  17,181           two inverting branch stages,
+                                                                             ins. 4.460
+52   (flow)    clock tree   +0.139               +0.101 ff  17,760           as 50, no pin swaps,
+                                                                             ins. 4.330, spread 0.220
+52   (flow)    route        -0.576     -4.27     +0.066     16,936    0      balance: ins. 4.495, spur
+                                                                             spread 0.212
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

@@ -83,6 +83,36 @@ proc run_report {} {
   verdict walk [expr {[llength [dict get $walk unexpected]] == 0}] \
     "[llength [dict get $walk unexpected]] pins on the tree that are neither sinks nor tree cells"
 
+  # POLARITY
+  # The trunk inverts in pairs. A sink, a gate clone or a root mux's test
+  # input behind an odd count would take the falling edge. The shift clock
+  # reaches the core trunk at the root mux's test input, and the ring clock
+  # has a tree of its own.
+  set inverted_pins {}
+  foreach port {clk_core clk_scan clk_ring} {
+    set port_walk [expr {$port eq "clk_core" ? $walk : [clock_walk $port]}]
+    foreach sink [dict get $port_walk sinks] {
+      if {[lindex $sink 3]} {
+        lappend inverted_pins [lindex $sink 0]
+      }
+    }
+    foreach gate [dict get $port_walk gates] {
+      if {[lindex $gate 2]} {
+        lappend inverted_pins [lindex $gate 0]/CLK
+      }
+    }
+    foreach test [dict get $port_walk tests] {
+      if {[lindex $test 1]} {
+        lappend inverted_pins [lindex $test 0]
+      }
+    }
+  }
+  foreach pin [lrange $inverted_pins 0 9] {
+    puts "  inverted clock at [plain $pin]"
+  }
+  verdict polarity [expr {[llength $inverted_pins] == 0}] \
+    "[llength $inverted_pins] sinks, gate clones and test inputs behind an odd number of inverters"
+
   # REGIONAL GATES
   # Every regional gate stands as clones among its sinks, each named after
   # the gate, and every clone's clock input counts.

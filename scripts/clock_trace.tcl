@@ -108,6 +108,9 @@ proc trace {sink_name} {
     "in ns" "slew ns" "cell ns" "span um" "load pF" "wire ns"]
   set block [ord::get_db_block]
   set port_arrival 0.0
+  # The rising port edge falls behind an inverter, so each pin is read at
+  # the transition that the rising edge makes there.
+  set edge rise
   foreach stage $stages {
     if {[lindex $stage 0] eq "port"} {
       lassign $stage kind port_name net_name next
@@ -120,10 +123,13 @@ proc trace {sink_name} {
     set input [clock_input_of $inst_name]
     set inst [$block findInst [plain $inst_name]]
     lassign [$inst getLocation] x y
-    set in_arrival [number $input arrival_max_rise]
-    set in_slew [number $input slew_max_rise]
-    set out_arrival [number $driver arrival_max_rise]
-    set next_arrival [number $next arrival_max_rise]
+    set in_arrival [number $input arrival_max_$edge]
+    set in_slew [number $input slew_max_$edge]
+    if {[get_property [get_lib_cells -of_objects [get_cells $inst_name]] is_inverter]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set out_arrival [number $driver arrival_max_$edge]
+    set next_arrival [number $next arrival_max_$edge]
     puts [format "  %-40s %-28s %8.1f %8.1f %8.3f %8.3f %8.3f %8.0f %8.4f %8.3f" [plain $inst_name] \
       [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $in_arrival $in_slew \
@@ -131,7 +137,7 @@ proc trace {sink_name} {
       [expr {$next_arrival - $out_arrival}]]
   }
   puts [format "  %-40s %-28s %8s %8s %8.3f %8.3f" [plain $sink_name] sink - - \
-    [number $sink arrival_max_rise] [number $sink slew_max_rise]]
+    [number $sink arrival_max_$edge] [number $sink slew_max_$edge]]
 }
 
 proc run_trace {} {
@@ -155,7 +161,7 @@ proc run_trace {} {
     estimate_parasitics -placement
     set wires "estimated from placement"
   }
-  puts "clk_core paths at $corner, [file tail $layout_def], wires $wires, late rising arrivals"
+  puts "clk_core paths at $corner, [file tail $layout_def], wires $wires, late arrivals of the rising port edge"
   set sinks {}
   foreach name $trace_pins {
     if {$name in {latest earliest}} {

@@ -24,7 +24,7 @@ proc clock_cell_role {inst pin} {
     return [expr {$pin eq "A" ? "pass" : "unexpected"}]
   }
   if {[regexp {^(clk)?inv_|^clkinvlp_|^bufinv_} $cell]} {
-    return [expr {$pin eq "A" ? "pass" : "unexpected"}]
+    return [expr {$pin eq "A" ? "invert" : "unexpected"}]
   }
   if {[regexp {^s?e?df[a-z]+_[0-9]+$} $cell]} {
     return [expr {$pin in {CLK CLK_N} ? "flop" : "unexpected"}]
@@ -46,8 +46,10 @@ proc output_net {inst} {
 
 # CLOCK WALK
 # Follows the clock from a port through muxes, buffers, inverters and clock
-# gates. Returns a dict with the sinks (pin name, role, gates passed), the
-# cells it passed through and the pins it could not place.
+# gates. Returns a dict with the sinks (pin name, role, gates passed,
+# inversions modulo two), the gates (name, gates above, inversions), the
+# test inputs of root muxes (pin name, inversions), the cells it passed
+# through and the pins it could not place.
 proc clock_walk {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
@@ -57,11 +59,12 @@ proc clock_walk {port_name} {
   set sinks {}
   set passed {}
   set gates {}
+  set tests {}
   set unexpected {}
   set seen [dict create]
-  set stack [list [list [$port getNet] {}]]
+  set stack [list [list [$port getNet] {} 0]]
   while {[llength $stack]} {
-    lassign [lindex $stack end] net above
+    lassign [lindex $stack end] net above inverted
     set stack [lrange $stack 0 end-1]
     if {[dict exists $seen [$net getName]]} {
       continue
@@ -80,32 +83,35 @@ proc clock_walk {port_name} {
       set pin [[$iterm getMTerm] getName]
       set role [clock_cell_role $inst $pin]
       switch $role {
-        pass {
+        pass - invert {
           lappend passed $inst
           set next [output_net $inst]
           if {$next ne "NULL"} {
-            lappend stack [list $next $above]
+            lappend stack [list $next $above [expr {$inverted ^ ($role eq "invert")}]]
           }
         }
         gate {
-          lappend gates [list [$inst getName] $above]
+          lappend gates [list [$inst getName] $above $inverted]
           set next [output_net $inst]
           if {$next ne "NULL"} {
-            lappend stack [list $next [concat $above [list [$inst getName]]]]
+            lappend stack [list $next [concat $above [list [$inst getName]]] $inverted]
           }
         }
         unexpected {
           lappend unexpected "[$inst getName]/$pin ([[$inst getMaster] getName])"
         }
-        test - diode {
+        test {
+          lappend tests [list [$iterm getName] $inverted]
+        }
+        diode {
         }
         default {
-          lappend sinks [list [$iterm getName] $role $above]
+          lappend sinks [list [$iterm getName] $role $above $inverted]
         }
       }
     }
   }
-  return [dict create sinks $sinks passed $passed gates $gates unexpected $unexpected]
+  return [dict create sinks $sinks passed $passed gates $gates tests $tests unexpected $unexpected]
 }
 
 # DESIGN INPUT

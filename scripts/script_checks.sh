@@ -63,6 +63,9 @@ expect repeater_plan_bad 1 python3 scripts/repeater_plan.py --liberty $cases/rep
 # TRUNK BUDGET
 expect trunk_budget 0 python3 scripts/trunk_budget.py
 expect trunk_budget_bad 1 python3 scripts/trunk_budget.py --liberty $cases/repeater_missing_table.lib
+expect trunk_budget_parity 2 python3 scripts/trunk_budget.py --plan 'inverting branch, drivers of 14' \
+  --stage 'fe driver=clkbuf_16'
+expect_line trunk_budget_parity "ODD PARITY: inverting branch, drivers of 14: fe tap"
 
 echo "script checks: $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,6 @@
 # Writes a copy of a layout DEF in which the clock of u_gate_fe0 passes two
-# delay cells, so that this gate's arrival stands far from the other six.
+# delay cells, so that this gate's arrival stands far from the other six, and
+# one flip-flop of clk_core takes its clock through a single inverter.
 # Usage: SOURCE_DEF=IN.def BAD_DEF=OUT.def openroad -exit bad_clock_tree.tcl
 source [file join [file dirname [file normalize [info script]]] .. .. flow settings.tcl]
 read_lef $TECH_LEF
@@ -36,5 +37,28 @@ foreach step {1 2} {
   [$delay findITerm X] connect $net
 }
 $clock_pin connect $net
+
+set flop NULL
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__*dfxtp_* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    set flop $inst
+    break
+  }
+}
+if {$flop eq "NULL"} {
+  puts stderr "bad_clock_tree: no clocked dfxtp flip-flop"
+  exit 1
+}
+set flop_pin [$flop findITerm CLK]
+set flop_net [$flop_pin getNet]
+$flop_pin disconnect
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_1] bad_clock_inverter]
+$inverter setLocation {*}[$flop getLocation]
+$inverter setPlacementStatus PLACED
+[$inverter findITerm A] connect $flop_net
+set net [odb::dbNet_create $block bad_clock_inverted]
+$net setSigType CLOCK
+[$inverter findITerm Y] connect $net
+$flop_pin connect $net
 write_def $::env(BAD_DEF)
-puts "bad_clock_tree: [$gate getName] behind two delay cells"
+puts "bad_clock_tree: [$gate getName] behind two delay cells, [$flop getName] behind an inverter"
