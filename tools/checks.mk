@@ -60,13 +60,14 @@ clock-report-bad: $(CHECKS_VIEWS)
 	  || { tail -n 20 $(CHECKS_DIR)/bad/clock_make.log; exit 1; }
 	@if CLOCK_DEF=$(abspath $(CHECKS_DIR)/bad/clock.def) CORNER=ss_100C_1v60 \
 	    $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/bad/clock.log 2>&1; then \
-	  echo "the clock report passed a tree with two delay cells before u_gate_fe0"; exit 1; \
+	  echo "the clock report passed a tree with two delay cells before u_gate_fe0 and an inverted flip-flop"; exit 1; \
 	fi
 	@grep -q "^FAIL gate_spread " $(CHECKS_DIR)/bad/clock.log || { tail -n 20 $(CHECKS_DIR)/bad/clock.log; echo "the gate spread was not found"; exit 1; }
+	@grep -q "^FAIL polarity [^:]*: 1 sinks" $(CHECKS_DIR)/bad/clock.log || { tail -n 20 $(CHECKS_DIR)/bad/clock.log; echo "the inverted flip-flop was not found"; exit 1; }
 	@awk '$$1 == "fe0" && $$NF + 0 > 200 { found = 1 } END { exit !found }' $(CHECKS_DIR)/bad/clock.log \
 	  || { echo "u_gate_fe0 is not the late gate"; exit 1; }
-	@echo "the clock report failed the delayed gate as it should:"
-	@grep -E "^FAIL|^  fe0 " $(CHECKS_DIR)/bad/clock.log
+	@echo "the clock report failed the delayed gate and the inverted flip-flop as it should:"
+	@grep -E "^FAIL|^  fe0 |^  inverted clock" $(CHECKS_DIR)/bad/clock.log
 
 # RESET RECOVERY AND REMOVAL
 # Recovery at ss and removal at ff by region, one openroad session a corner.
