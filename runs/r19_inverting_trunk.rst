@@ -73,22 +73,24 @@ Results
 All three runs start from run 46's placement. Runs 50 and 51 are the clock
 stage alone, run 52 the flow from the floorplan.
 
-==============================  ===========  ==========  ==========  ==========
-Figure (ss)                     run 46       run 50      run 51      run 52
-==============================  ===========  ==========  ==========  ==========
-trunk                           clkbuf_16    inv. branch two inv.    as 50
-                                             and drivers stages      no swaps
-latest front-end clone (est.)   3.340 ns     3.020 ns    3.170 ns    3.020 ns
-clock stage insertion           4.800 ns     4.270 ns    4.460 ns    4.330 ns
-clock stage spread              0.260 ns     0.220 ns    0.220 ns    0.220 ns
-clock stage setup               +0.142 ns    +0.238 ns   +0.126 ns   +0.139 ns
-clock stage overflow (clock)    16,849 (226) 18,401      17,181      17,760
-                                             (243)       (230)       (213)
-setup after route               -1.010 ns                            -0.576 ns
-spur spread after the balance   0.256 ns                             0.212 ns
-insertion after the balance     4.742 ns                             4.495 ns
-skew after the balance          0.259 ns                             0.254 ns
-==============================  ===========  ==========  ==========  ==========
+================================  ============  ============  ============  ============
+Figure (ss)                       run 46        run 50        run 51        run 52
+================================  ============  ============  ============  ============
+trunk                             clkbuf_16     inverting     branch of     as run 50,
+                                                branch and    two           no pin swaps
+                                                drivers       inverters
+latest front-end clone (est.)     3.340 ns      3.020 ns      3.170 ns      3.020 ns
+clock stage insertion             4.800 ns      4.270 ns      4.460 ns      4.330 ns
+clock stage spread                0.260 ns      0.220 ns      0.220 ns      0.220 ns
+clock stage setup                 +0.142 ns     +0.238 ns     +0.126 ns     +0.139 ns
+clock stage overflow              16,849        18,401        17,181        17,760
+clock nets' share                 226           243           230           213
+setup after route                 -1.010 ns                                 -0.576 ns
+route overflow                    17,097                                    16,936
+spur spread after the balance     0.256 ns                                  0.212 ns
+insertion after the balance       4.742 ns                                  4.495 ns
+skew after the balance            0.259 ns                                  0.254 ns
+================================  ============  ============  ============  ============
 
 At tt and ff the clock stage of run 52 gave 2.440 and 1.690 ns of insertion,
 0.140 and 0.150 ns of spread. The routed layout of run 52 had no router
