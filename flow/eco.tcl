@@ -257,6 +257,12 @@ if {[catch {check_placement} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# Run 52's second round still broke one cell's padding with the new cells
+# unpadded, so the whole layout is legalized once more with every cell free.
+if {[catch {check_placement -verbose} message]} {
+  puts "eco: the placement check failed with the unchanged cells locked ($message), legalized again with every cell free"
+  detailed_placement
+}
 check_placement
 
 # The wires of every net on a new, resized or moved cell are taken up, so the
