@@ -8,14 +8,22 @@ set db [ord::get_db]
 set_wire_values
 
 # PARASITICS AT SS
-# With the kit's via resistances, as in the views and sign-off: without them
-# the balance read run 39's insertion 0.1 ns later than the clock report.
-set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set MAX_RULES $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre
-set_kit_cut_resistance
-define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $MAX_RULES
-write_spef $RESULTS_DIR/balance_max.spef
+# Every measurement reads OpenROAD's extraction at max RC, the one that the
+# ECO, the views and our clock report read. On run 52's balanced layout the
+# layout tool's own extraction put the gate clones 0.03 to 0.1 ns later than
+# OpenROAD's, by more on the long spurs, so the balance aimed at a spread
+# that the clock report did not see (0.21 against 0.28 ns).
+proc extract_openroad {} {
+  global RESULTS_DIR REPORTS_DIR FLOW_ROOT
+  set def $RESULTS_DIR/balance_extract.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_RC) max
+  set ::env(EXTRACT_SPEF) $RESULTS_DIR/balance_max.spef
+  exec openroad -no_init -threads 1 -exit [file join $FLOW_ROOT flow extract.tcl] >> $REPORTS_DIR/balance_extract.log 2>@1
+  file delete $def
+}
+extract_openroad
 read_spef -name max $RESULTS_DIR/balance_max.spef
 
 # CONSTRAINTS
@@ -833,9 +841,10 @@ proc edits_end {label before new_cells} {
   route_in_detail
   set routed 1
 
-  # A new extraction goes to the timer directly: within one session it keeps
-  # the first parasitics that read_spef gave under a name.
-  extract_parasitics -for_timing -ext_model_file $MAX_RULES
+  # Parasitics read under no name replace the present ones: within one
+  # session the timer keeps the first that read_spef gave under a name.
+  extract_openroad
+  read_spef $::RESULTS_DIR/balance_max.spef
 }
 
 # Each round measures every unit (a leaf cell, or a spur buffer with its
@@ -1098,7 +1107,8 @@ if {$routed} {
     check_placement
     route_in_detail
     set antenna_count [check_antennas -report_file $REPORTS_DIR/balance_antennas.rpt]
-    extract_parasitics -for_timing -ext_model_file $MAX_RULES
+    extract_openroad
+    read_spef $RESULTS_DIR/balance_max.spef
   }
   puts "balance route: $antenna_count antenna violations, $drc_count detailed route violations"
 } else {
