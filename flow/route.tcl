@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count 8
+set_thread_count $NUM_CORES
 file mkdir $REPORTS_DIR
 read_libraries
 read_db $RESULTS_DIR/4_cts.odb
@@ -27,6 +27,51 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# INPUT PORT DIODES
+# Each input port's first cell gets a diode beside its input pin. Hold repair
+# turns most port buffers into delay cells with small gates, up to 470 um from
+# their pins, and the bridges that the router lays on such nets are lost when
+# the ECO routes them again (77 port nets over the limit in run 48). A diode
+# stays on its net through every later route and resize, and it leaves the
+# placement of the clock stage as it is, which moving the buffers would not.
+# The named port buffers stand at their pins and need none. Every cell placed
+# so far is locked, so that only the diodes move when they are legalized.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set port_diodes {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [dict exists $NAMED_PORT_BUFFERS [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master port_diode_[llength $port_diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend port_diodes $diode
+  }
+}
+join_fences
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts "input port diodes: [llength $port_diodes]"
 
 # The detailed router clears what overflow is left, so the global route is
 # allowed to end with some. The last figure that the log gives is kept for the
