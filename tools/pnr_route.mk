@@ -3,7 +3,7 @@
 # hand-off views beside it. As with the earlier stages, a stage reruns when the
 # checksum of its inputs changes, not on file dates.
 PNR_DIR        ?= $(BUILD)/pnr
-ROUTE_THREADS  := 8
+ROUTE_THREADS  := $(PNR_THREADS)
 ROUTE_TOOL     := laypnr
 ROUTE_SUMS     := $(PNR_DIR)/sums
 ROUTE_LOGS     := $(PNR_DIR)/logs
