@@ -311,8 +311,9 @@ proc run_checks {} {
  $registers_without_scan of $flop_registers edge-triggered cell registers without a scan input"
 
   # A chain starts at a scan_in port and runs from SCD pin to SCD pin. The
-  # port's net may pass buffers on its way, which repair adds after
-  # stitching, but no inverter or logic.
+  # port's net may pass buffers and inverter pairs on its way, which repair
+  # adds after stitching, but no logic. A chain whose first flip-flop stands
+  # 2 mm from the port passed eight such cells in run 49.
   set chains 0
   set scan_inputs 0
   foreach bterm [$block getBTerms] {
@@ -321,20 +322,27 @@ proc run_checks {} {
     }
     incr scan_inputs
     set net [$bterm getNet]
-    for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+    set inverted 0
+    for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
       set next NULL
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
         }
         if {[[$iterm getMTerm] getName] eq "SCD"} {
-          incr chains
+          if {!$inverted} {
+            incr chains
+          }
           set next NULL
-          set hop 8
+          set hop 16
           break
         }
-        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf)_[0-9]+$} $master]} {
           set next [[[$iterm getInst] findITerm X] getNet]
+        } elseif {[regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} $master]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+          set inverted [expr {!$inverted}]
         }
       }
       set net $next
