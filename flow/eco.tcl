@@ -223,11 +223,13 @@ report_eco_timing "estimated $eco_to"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized
-# cells move.
+# cells move. A cell that the repair moved without resizing it is not locked
+# either: in run 49 a nor2_1 pushed one row up against a tie cell was locked
+# there, and the padding check failed the round.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
