@@ -79,4 +79,9 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 48   (flow)    route        -0.188     -0.98     +0.124     32,984    0      core at 54% (4,690 um die)
 48   (flow)    ECO                                                           rounds 1, 2 reverted: 16 and
                                                                              14 DRC, stopped
+49   (flow)    clock tree   -0.200     -0.416    +0.101 ff  19,296           54% from the wings' spacing,
+                                                                             ins. 4.580, 280 clock share
+49   (flow)    route        -1.001     -27.2     +0.202     19,491    0      839 input port diodes
+49   (flow)    ECO          +0.051     0         +0.052 ff            0      4 rounds kept, 6 slew pins
+                                                                             on the east trunk
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
