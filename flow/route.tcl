@@ -29,14 +29,14 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # INPUT PORT DIODES
-# Each input port's first cell gets a diode beside its input pin. Hold repair
-# turns most port buffers into delay cells with small gates, up to 470 um from
-# their pins, and the bridges that the router lays on such nets are lost when
-# the ECO routes them again (77 port nets over the limit in run 48). A diode
-# stays on its net through every later route and resize, and it leaves the
-# placement of the clock stage as it is, which moving the buffers would not.
-# The named port buffers stand at their pins and need none. Every cell placed
-# so far is locked, so that only the diodes move when they are legalized.
+# Each input port's first cell gets a diode beside its input pin, so that any
+# later route of the port net stays within the antenna limit. The router's
+# bridges on these nets were lost when the ECO routed them again (77 port nets
+# over the limit in run 48), and moving the port buffers to their pins would
+# change the clock stage's placement. The named port buffers stand at their
+# pins already.
+
+# Every cell placed so far is locked, so that only the diodes move.
 set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
