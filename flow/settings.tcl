@@ -44,23 +44,26 @@ set DONT_USE_CELLS {
 }
 
 # FLOORPLAN
-# The core holds the synthesized cells and banks at 54% starting utilization.
-# It is 280 um narrower than the first outline, all of it taken from the bank
-# spacing in the wings, where the clock stage's global route has no overflow
-# outside the read channel. Narrowing the centre column instead (run 48)
-# doubled that overflow and left the ECO with shorts where the read channel
-# meets the centre.
-set DIE_AREA {0 0 4690 1262}
-set CORE_AREA {10.12 10.88 4679.12 1251.2}
+# The core holds the synthesized cells and banks at 53% starting utilization,
+# within the specification's 54 +-2%. It is 200 um narrower than the first
+# outline, all of it taken from the bank spacing in the wings, where the clock
+# stage's global route has no overflow outside the read channel. Narrowing the
+# centre column instead (run 48) doubled that overflow and left the ECO with
+# shorts where the read channel meets the centre. Spacing of 25 um (run 49)
+# reached 54% but left the scan stage's repair at -2.91 ns; 35 and 44 um both
+# placed with +0.36 ns after scan. The core's width is a whole number of
+# sites.
+set DIE_AREA {0 0 4770.04 1262}
+set CORE_AREA {10.12 10.88 4759.16 1251.2}
 set PLACE_SITE unithd
 set CORE_UTILIZATION 54
 set CORE_UTILIZATION_TOLERANCE 2
 set GROUP_BAND_HEIGHT 190
 set MACRO_WIDTH 479.78
 set MACRO_HEIGHT 397.5
-# Each bank keeps 25 um on both sides and from the core edge for the routes
+# Each bank keeps 35 um on both sides and from the core edge for the routes
 # to its met3 side pins (addr0, csb0 and web0 west, addr1 and csb1 east).
-set MACRO_SPACING 25
+set MACRO_SPACING 35
 set MACRO_WING_BANKS 6
 # Each SRAM top edge is pulled down to 0.8 um above a 6.9 um grid line,
 # because SRAM tops at other offsets from that grid have overflowed the global
