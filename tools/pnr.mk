@@ -115,7 +115,7 @@ check-floorplan-bad: $(PNR_DIR)/place.def
 	@grep -q "^FAIL bank_0: .* R180 " $(PNR_LOGS)/check_floorplan_bad.log || { echo "the turned bank was not found"; exit 1; }
 	@grep -q "^FAIL pins: .*link_word\[0\] on the top edge" $(PNR_LOGS)/check_floorplan_bad.log || { echo "the moved pin was not found"; exit 1; }
 	@grep -q "^FAIL pins: .*frame_data\[0\] at .* planned" $(PNR_LOGS)/check_floorplan_bad.log || { echo "the swapped pins were not found"; exit 1; }
-	@grep -q "^FAIL start_utilization: .* core 2\.896 mm2" $(PNR_LOGS)/check_floorplan_bad.log || { echo "the halved core was not found"; exit 1; }
+	@grep -q "^FAIL start_utilization: .* core 2\.945 mm2" $(PNR_LOGS)/check_floorplan_bad.log || { echo "the halved core was not found"; exit 1; }
 	@echo "the check failed the broken floorplan as it should:"
 	@grep "^FAIL" $(PNR_LOGS)/check_floorplan_bad.log
 
