@@ -467,3 +467,122 @@ on estimated wire lengths or on the typical SRAM Liberty.
        again. Run 46 met every figure in three rounds, and sign-off's
        antenna and electrical groups pass on it.
      - runs/r18, run 46; the diode repair on run 41's layout
+
+Review of the inverting trunk and the 54% outline
+-------------------------------------------------
+
+The inverting trunk and the outline at 54% starting utilization changed the
+clock and floorplan plan, so the requirements and the changed plan were
+reviewed again by working cases, on the clock stage of run 50 and the
+layout of run 46. Figures marked as estimates come from placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - A pad cell in front of an inverting tap driver takes 0.38 ns, not the
+       planned 0.21 ns, and lightens the branch. The west and east chains of
+       run 50 swung between 0 and 1 cell in every round and ended on a
+       count that was never measured, with nothing in the log to show it.
+     - high
+     - A count that comes round again settles the chain on the tried count
+       nearest below the front end, and the clock stage stops if a chain
+       still changes in its last round. Run 52 settles both on 0 cells.
+     - clock stage log
+   * - N2
+     - The clock walk started at clk_core only, so the shift clock's way to
+       the root mux and the ring's own tree were never checked for
+       polarity.
+     - medium
+     - The clock report's polarity verdict walks clk_core, clk_scan and
+       clk_ring and fails any sink, gate clone or root mux test input
+       behind an odd number of inverters. Its bad case puts one flip-flop
+       behind an inverter. Not covered: a bad case with an inverted gate
+       clone or test input, and a polarity verdict in the tap report, where
+       an inverted clone would show only as 4 ns of spread.
+     - own clock report at ss, tt and ff; ``clock-report-bad``
+   * - N3
+     - Each branch's clkinv_16 drives 0.57 to 0.62 pF at 0.62 to 0.66 ns of
+       slew on estimates. Run 46's routed branches came out at 0.97 to 1.18
+       times their estimates, which may reach the 0.75 ns limit, and the
+       ECO cannot resize a clkinv_16.
+     - medium
+     - Left to the routed layout and sign-off's electrical check.
+     - sign-off max slew at ss
+   * - N4
+     - The trunk budget's wire capacitance (0.24 fF/um) is below the routed
+       branches' 0.30 to 0.32, and it follows only the rising port edge;
+       the falling edge reaches the clones about 0.1 ns later.
+     - low
+     - The wire figures are fitted to run 46's tap driver outputs, not to
+       the branch load. The falling edge serves the SRAM read ports, whose
+       high phase at clk1 grows from -0.06 to 0.12 ns (run 46) to 0.09 to
+       0.20 ns past half the period (run 50, estimates).
+     - sign-off setup and pulse width at the SRAM read ports
+   * - N5
+     - An inverting tap driver with 14 spurs drives 0.29 pF.
+     - low
+     - Its slew is 0.34 ns at ss on estimates, below run 46's clkbuf_16
+       drivers with ten spurs (0.35 to 0.43 ns routed).
+     - sign-off max slew at ss
+   * - N6
+     - Less insertion moves the port budgets.
+     - medium
+     - Inside the block the link and frame delays count from the mean
+       register arrival, so they do not move. A chip tree balanced to
+       release 1.2's latencies would take up to 0.53 ns of setup from the
+       link inputs at ss and up to 0.17 ns of hold from the serializers at
+       ff, so the integration notes and the hand-off views give the new
+       latencies.
+     - sign-off port checks; hand-off views
+   * - N7
+     - The gate enables are launched at the leaves and checked at the
+       clones, which both move.
+     - low
+     - Nothing below a clone changed; the worst enable hold at ff moves from
+       0.58 to 0.53 ns (estimates).
+     - sign-off setup and hold at the clones
+   * - N8
+     - Clock figures from different estimators were compared: the clock
+       stage's own estimate gave 3.02 against 3.34 ns at the front end, our
+       clock report on the same layouts 3.53 against 3.82 ns.
+     - low
+     - Runs are compared only stage against stage with one estimator, and
+       the targets are judged on extraction.
+     - run records 19 and 20
+   * - N9
+     - A layout equivalence proof across an inverter pair on the clock was
+       never run.
+     - medium
+     - The layout proof passed on run 50's clock stage netlist (79 s) and
+       runs on every release netlist.
+     - ``make equivalence-layout``
+   * - N10
+     - A lower outline for 54% (core about 1,170 um high) splits the 255 um
+       of channels into 57.9, 64.8 and 62.3 um on the 6.9 um grid; a read
+       channel of 64.8 um has about 95 met3 tracks for the trunk, the read
+       registers, the tap and spur cells and 192 read bits a wing, against
+       125 now.
+     - medium
+     - The height stays. The core gives its width instead.
+     - floorplan check; clock stage and route overflow
+   * - N11
+     - Taking the width from the centre column (run 48) or from the bank
+       spacing moves the pins, and a 25 um gap keeps 54 met2 tracks of 130
+       for the spurs and the ring feed that run down between the banks. The
+       plan's 60 um was derived for the banks' met3 side pins, not for
+       those routes.
+     - medium
+     - The wings give 200 um: 35 um beside every bank. The centre column
+       keeps its 1,590 um, and the pins move with the core, each in its
+       planned place. At 25 um one placement left the scan stage's repair
+       at -2.91 ns (run 49); at 35 and 44 um two placements met it at +0.36
+       ns (run 55). The gaps of run 49 overflowed by 2 to 3 tracks.
+     - floorplan check (pins, bank spacing, starting utilization); scan
+       stage setup; the release run's route and ECO

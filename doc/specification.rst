@@ -334,19 +334,24 @@ the bridge.
 Floorplan
 ---------
 
-The core is 4,950 x 1,240 um, long axis east to west, between the receiver
-block on the south edge and the serializers on the north.
+The core is 4,749 x 1,240 um, long axis east to west, between the receiver
+block on the south edge and the serializers on the north. The synthesized
+cells (0.836 mm2) and the banks (2.289 mm2) fill 53.0% of its 5.890 mm2 at
+the floorplan, within the 54% +-2 points that the floorplan check holds.
 
 - Group band: the south 190 um, fe0 to fe3 from west to east, each fenced
   to the quarter under the pins of its six links. The front end came out at
   about 28,000 cells (4 x 72,000 um2 with about 20% for repair), and at about
-  37% density over 4,950 um it needs 190 um. Without the fences, groups 1 and
+  37% density over 4,950 um it needed 190 um. Without the fences, groups 1 and
   2 crowded into the corners of the centre column and global routing
   overflowed there at every band height tried (160 to 250 um).
 - Bank wings: three banks a row and two rows on each side of the centre
-  column. Every bank has 60 um on both sides, so a wing is
-  ``3 x 479.78 + 4 x 60 = 1,679`` um wide and its outer banks stand 60 um in
-  from the core edge.
+  column. Every bank has 35 um on both sides, so a wing is
+  ``3 x 479.78 + 4 x 35 = 1,579`` um wide and its outer banks stand 35 um in
+  from the core edge. The gaps carry the routes to the banks' met3 side
+  pins and hold no rows. They were 60 um up to release 1.2, which left the
+  core at 50.9%; at 25 um the scan stage's repair of one placement stopped
+  at -2.91 ns (runs/r20_outline.rst).
 - The lower row is unflipped. Its write pins face south into a write channel
   above the group band and its read data faces north into the shared read
   channel. The upper row is mirrored about x, so its read data faces south
@@ -355,7 +360,7 @@ block on the south edge and the serializers on the north.
   left. Each bank row's top edge stands 0.8 um above a multiple of 6.9 um,
   which lowers both rows, so the channels are 78.6 um (south), 85.5 um
   (read) and 91.2 um (north).
-- Centre column: ``4,950 - 2 x 1,679 = 1,592`` um wide above the group band.
+- Centre column: ``4,749 - 2 x 1,579 = 1,590`` um wide above the group band.
   The join, prefix and crossbar take its south 800 um, the packer and frame
   builder its north 240 um, under the frame pins.
 - The trunk runs east and west in the read channel. The ring logic and its

@@ -92,4 +92,12 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
                                                                              ins. 4.330, spread 0.220
 52   (flow)    route        -0.576     -4.27     +0.066     16,936    0      balance: ins. 4.495, spur
                                                                              spread 0.212
+52   (flow)    final        +0.125     0         +0.054 ff            0      4 ECO rounds kept; ins. 4.423,
+                                                                             spread 0.228 (own report)
+53   (flow)    balance                                                       OpenROAD's extraction: ins.
+                                                                             4.317, spread 0.204
+54   (flow)    balance                                                       spurs split by reach, not
+                                                                             kept: spread 0.277
+55   (flow)    after scan   +0.363     0                    8,793            35 um bank spacing, 53.0%
+55   (flow)    after scan   +0.364     0                    4,621            44 um bank spacing, 52.3%
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

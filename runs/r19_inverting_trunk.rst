@@ -1,4 +1,4 @@
-Runs 50 to 52: an inverting clk_core trunk
+Runs 50 to 54: an inverting clk_core trunk
 ==========================================
 
 Release 1.2 missed two clock targets at ss: insertion 4.659 ns against 4.5,
@@ -103,6 +103,76 @@ The balance lifts the early trees to the latest (4.475 ns), so the block's
 insertion is set by its latest tree, not by the trunk. At the balance the
 routed spurs start 0.580 ns apart (the clock stage saw 0.22 ns on its
 estimates) and end 0.212 ns apart over all 301 clone clock pins.
+
+Run 52 to the final views
+-------------------------
+
+Run 52 went on through the ECO and the final views. Its ECO started at
+-0.585 ns (run 46: -0.949) and kept all four rounds: sizing (4,451 nets
+routed again), design (629), design (16) and sizing (2), with no router or
+strict antenna violation. The second round first stopped on a padding fault
+of one cell with every unchanged cell locked (DPL-0033); the ECO now
+legalizes such a round once more with every cell free (commit ff7f995), and
+the round was kept. Final timing: setup +0.125 ns at ss, hold +0.054 ns at
+ff (func), shift hold +0.057 ns at ff. Our clock report on the final
+extraction:
+
+======  =========  =========  ===================================
+Corner  Insertion  Skew       Spread over the 162 gate clones
+======  =========  =========  ===================================
+ss      4.423 ns   0.300 ns   0.228 ns (limit 0.2)
+tt      2.473 ns   0.249 ns   0.174 ns
+ff      1.649 ns   0.197 ns   0.148 ns
+======  =========  =========  ===================================
+
+Insertion now passes at every corner; the spread misses at ss only.
+
+Run 53: the balance on OpenROAD's extraction
+--------------------------------------------
+
+The clock report read run 52's balanced spurs 0.223 ns apart where the
+balance had stopped at 0.212 ns, and a trial with spurs split by their reach
+from the tap (run 54, below) read 0.277 ns against the balance's 0.218 ns.
+On that trial's balanced layout, with the same constraints in one session,
+the layout tool's extraction and OpenROAD's gave these arrivals at ss:
+
+====================================  ==============  ==========
+Clock pin                             layout tool's   OpenROAD's
+====================================  ==============  ==========
+``u_gate_cmp.u_cell_clone_24/CLK``    2.868 ns        2.770 ns
+``u_gate_fe1.u_cell_clone_14/CLK``    2.873 ns        2.795 ns
+``u_gate_cmp.u_cell_clone_3/CLK``     3.077 ns        3.046 ns
+====================================  ==============  ==========
+
+The two differ by 0.03 to 0.1 ns from spur to spur, so the balance aimed at
+the wrong spread. It now writes the DEF for each measurement, extracts it
+with ``flow/extract.tcl`` in OpenROAD and reads that SPEF. A read without a
+name replaces the timer's parasitics at once (1 s), where a second read
+under the first name is ignored. Each measurement takes about three minutes,
+so the balance of run 53 took 15 minutes on eight threads.
+
+Run 53 balanced run 52's routed layout so: spurs 0.203 ns apart over the 301
+clone clock pins, insertion 4.315 ns and skew 0.246 ns. Our clock report on a
+new extraction of the result agrees: 0.204 ns over the 162 regional clones,
+4.317 ns and 0.246 ns. The earliest clones left are three fe1 clones on one
+spur, 0.15 ns early, which no delay cell reaches without passing the top,
+and a cmp clone whose spur (spur_fe2_7) reaches clones 189 and 552 um from
+the tap, 0.19 ns apart.
+
+Tried and not kept
+------------------
+
+- Spurs split by their reach from the tap (run 54): a spur takes only
+  clones within 250 um of each other in their distance from the tap. The
+  routed spurs started 0.421 ns apart (run 52: 0.580), but the clock stage
+  overflowed by 19,454 tracks (17,760) and the route by 19,130 (16,936),
+  and the clock report read 0.277 ns at the balance.
+- A looser slew bound for spur edits (0.62 ns at the clones rather than the
+  register bound of 0.22 ns), so that early spurs could take a clkbuf_8:
+  the balance ended at 0.223 ns (run 52: 0.212), since the resized spurs
+  came out later than predicted. On the layout tool's extraction.
+- A spur target 0.02 ns below the top rather than 0.04: 0.242 ns. A third
+  spur round: 0.259 ns. Both on the layout tool's extraction.
 
 Open
 ----
