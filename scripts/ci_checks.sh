@@ -59,7 +59,6 @@ layout_lane() {
   step gated_share make gated-share
   step cts make cts
   [ "$(cat build/ci/cts.status)" = pass ] || return
-  listed_step clock_report clock_targets make clock-report
   step own_checks_bad make own-checks-bad
   step route make route
   [ "$(cat build/ci/route.status)" = pass ] || return
@@ -71,6 +70,8 @@ layout_lane() {
   step eco_bad make eco-bad
   step final make final
   [ "$(cat build/ci/final.status)" = pass ] || return
+  listed_step clock_report clock_targets make clock-report CLOCK_DEF=build/pnr/cordelia_tcc.def \
+    CLOCK_SPEF_PATTERN=build/pnr/cordelia_tcc.%.spef
   step routed_slack_bad bash -c '! PENDING=/dev/null scripts/routed_slack.sh tests/cases/routed_slack_negative.log'
   step routed_slack scripts/routed_slack.sh build/pnr/logs/6_final.log build/pnr/logs/6_final_timing_ss_100C_1v60.log \
     build/pnr/logs/6_final_timing_tt_025C_1v80.log build/pnr/logs/6_final_timing_ff_n40C_1v95.log
