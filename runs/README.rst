@@ -84,4 +84,9 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 49   (flow)    route        -1.001     -27.2     +0.202     19,491    0      839 input port diodes
 49   (flow)    ECO          +0.051     0         +0.052 ff            0      4 rounds kept, 6 slew pins
                                                                              on the east trunk
+56   (merge)   clock tree   -0.852     -92.2     +0.100 ff  18,827           run 49 with main's inverting
+                                                                             trunk, ins. 4.410
+56   (merge)   route        -0.967     -29.4     +0.123     19,324    0
+56   (merge)   ECO          -0.268     -3.43     +0.059 ff            0      1 of 4 rounds kept, timer
+                                                                             to group 3 left
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

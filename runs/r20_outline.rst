@@ -167,16 +167,67 @@ scan 46 s, clock tree 359 s, route 220 s, balance 383 s, ECO 1,386 s
 (the start's extraction and judge 153 s, the rounds 284, 368, 289 and 155 s
 with their extractions, and 29 to 36 s for each judge).
 
+Run 56: the outline with the inverting trunk
+--------------------------------------------
+
+While run 49 ran, main took the inverting clk_core trunk of runs 50 to 52
+(runs/r19_inverting_trunk.rst) and an ECO fallback for the padding failure
+that run 52 met, commit ff7f995. Run 56 is this branch merged with main at
+that commit, built from the same netlist on six threads. The merge holds one
+conflict, in the table of runs/README.rst. The two ECO changes merge
+cleanly, since this branch locks no moved cell and main's fallback only acts
+if the check still fails.
+
+=====================================  ==============  ==============
+Figure                                 run 52          run 56
+=====================================  ==============  ==============
+die (um)                               4,970 x 1,262   4,690 x 1,262
+setup after scan, ss                   not recorded    -2.910 ns
+clock stage overflow (clock share)     17,760          18,827 (245)
+clock stage insertion at ss            4.330 ns        4.410 ns
+gate clone spread at ss, clock stage   0.220 ns        0.270 ns
+setup at the clock stage, ss           +0.139 ns       -0.852 ns
+route overflow                         16,936          19,324
+setup after route, ss                  -0.576 ns       -0.967 ns
+spur spread after the balance          0.212 ns        0.232 ns
+insertion after the balance            4.495 ns        4.546 ns
+=====================================  ==============  ==============
+
+The route had no violation and no antenna fault. The ECO kept its first
+round only and ended at -0.268 ns (TNS -3.43 ns) with 757 slew pins and 21
+load pins, 0 router violations and no strict antenna net:
+
+=====  ========================  ======  ========  ========  =====  =====  ====
+Round  Kind                      Nets    Setup ss  TNS ss    Slew   Load   Kept
+=====  ========================  ======  ========  ========  =====  =====  ====
+start  balance                           -0.918    -11.64    2,883  95
+1      sizing                    4,785   -0.268    -3.43     757    21     yes
+2      design and sizing         517     -0.239    -3.62     7      0      no
+3      design and sizing         517     -0.239    -3.62     7      0      no
+4      sizing                    196     -0.247    -3.80     657    21     no
+=====  ========================  ======  ========  ========  =====  =====  ====
+
+Rounds 2 and 3 were the same round from the same layout, and each lost
+0.19 ns of TNS while it gained 0.03 ns of WNS and mended 750 slew pins, so
+the guard reverted both. The paths that stay are the ones that the scan
+stage left behind: u_timer.window_tag[1] to the head_due registers of group
+3, through the chain of seven buffers along the top of the group band
+(load_slew85142 to load_slew85162), which the ECO sized up to buf_12 and
+buf_16 but could not take apart. In run 49 the clock tree's skew covered
+them. The outline is therefore not ready to merge with the inverting trunk
+until the scan stage's repair leaves that chain out.
+
 What failed or was not checked
 ------------------------------
 
 - The scan stage's setup repair stopped at -2.910 ns (TNS -735 ns), where
-  runs 46 and 48 met setup at +0.4 ns. The worst paths run from the timer
-  to group 3 through a chain of seven buf_2 and buf_4 slew buffers along the
-  top of the group band, 3.3 ns in all. The clock stage's repair took it to
-  -0.200 ns (one config read path from group 3), and the route to -1.001 ns,
-  as in run 46. We have not found why this placement sends the repair that
-  way.
+  runs 46 and 48 met setup at +0.4 ns. Its own table reached +0.276 ns at
+  iteration 30 and then gave -2.909 ns on 462 ends in the row final, with
+  33 more buffers. The worst paths run from the timer to group 3 through a
+  chain of seven buf_2 and buf_4 buffers along the top of the group band,
+  3.3 ns in all. The clock stage's repair took it to -0.200 ns (one config
+  read path from group 3), and the route to -1.001 ns, as in run 46. We have
+  not found what the repair's last step does there.
 - The clock stage leaves 13 nets over the 850 um pitch (longest 1,237 um),
   where runs 46 and 48 left none.
 - The east trunk's six slew pins, above. They would fail sign-off's
