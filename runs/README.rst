@@ -100,4 +100,9 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
                                                                              kept: spread 0.277
 55   (flow)    after scan   +0.363     0                    8,793            35 um bank spacing, 53.0%
 55   (flow)    after scan   +0.364     0                    4,621            44 um bank spacing, 52.3%
+56   (merge)   clock tree   -0.852     -92.2     +0.100 ff  18,827           run 49 with main's inverting
+                                                                             trunk, ins. 4.410
+56   (merge)   route        -0.967     -29.4     +0.123     19,324    0
+56   (merge)   ECO          -0.268     -3.43     +0.059 ff            0      1 of 4 rounds kept, timer
+                                                                             to group 3 left
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
