@@ -24,8 +24,8 @@ coordinate below is in um from that corner.
 ======================  ==========================================================
 Item                    Value
 ======================  ==========================================================
-die                     (0, 0) to (4,970, 1,262)
-core                    (10.12, 10.88) to (4,959.72, 1,251.2), 4,949.6 x 1,240.32
+die                     (0, 0) to (4,770.04, 1,262)
+core                    (10.12, 10.88) to (4,759.16, 1,251.2), 4,749.04 x 1,240.32
 rows                    unithd site, tap cells every 14 um
 starting utilization    54% within 2 points, the synthesized cells and macros on
                         the core area before taps, placement and repair
@@ -94,18 +94,24 @@ places:
 =================  =====  ====================
 Pin                Edge   Position (um)
 =================  =====  ====================
-link_valid[0]      south  x = 47.15
-link_word[31]      south  x = 179.63
-link_valid[23]     south  x = 4,790.21
-link_word[767]     south  x = 4,922.69
-scan_in[0]         south  x = 2,458.93
-clk_core           south  x = 2,485.15
-scan_out[15]       south  x = 2,508.61
-frame_strobe       north  x = 1,690.27
-frame_data[191]    north  x = 3,280.03
+link_valid[0]      south  x = 43.01
+link_word[31]      south  x = 175.49
+link_valid[23]     south  x = 4,593.79
+link_word[767]     south  x = 4,726.27
+scan_in[0]         south  x = 2,358.19
+clk_core           south  x = 2,384.41
+scan_out[15]       south  x = 2,407.87
+frame_strobe       north  x = 1,589.99
+frame_data[191]    north  x = 3,179.29
 clk_ring           west   y = 40.46
 ring_out_data[7]   west   y = 143.82
 =================  =====  ====================
+
+Release 1.3's core is 200 um narrower than release 1.2's, so the south and
+north pins stand at new places in the same order: link 0 moved 4.1 um west,
+link 23 196.4 um, the middle group 100.7 um, and the frame pins 100.3 to
+100.7 um.
+The west pins did not move.
 
 ``make handoff`` writes the full tables into ``build/handoff/pins/``, one CSV
 file for each edge, read from the final DEF in order along the edge with each
@@ -113,7 +119,7 @@ pin's layer, centre and direction. It checks every pin against the plan and
 fails on a pin that is missing, on another edge or away from its planned
 place.
 
-The layout of run 20 follows the plan: the floorplan check found all 1,042
+The layout of run 57 follows the plan: the floorplan check found all 1,042
 signal pins at their planned places.
 
 Power
@@ -171,7 +177,10 @@ east and west in the read channel between the bank rows to branch points at
 1/4 and 3/4 of the width. Seven taps stand along the read channel every
 eighth of the width, from 1/8 to 7/8. The front-end taps (1/8, 3/8, 5/8 and
 7/8) are driven from the branch points and are the latest; the centre and
-branch-point taps are padded with delay cells to their arrival.
+branch-point taps are padded with delay cells to their arrival. Each branch
+is an inverter, and so is every tap driver behind it, so the clock reaches
+every clone, sink and the ring mux's test input through an even number of
+inversions; the chip sees only the clock pins.
 
 Every clock gate of the block, regional or local, stands as clones among its
 sinks, each clone named after its gate (``u_gate_fe0.u_cell_clone_3``). A

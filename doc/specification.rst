@@ -287,39 +287,40 @@ Insertion budget
 
 The budget below is the stage budget of the worst-insertion path at ss, with
 the 5% late derate of the constraints in every stage, as our clock report
-measures insertion. The trunk stages are planned from the ss Liberty and the
-routed trunk wire by ``scripts/trunk_budget.py``. The right-hand column is
-the latest sink of run 41 (runs/), from the routed layout with its
-extraction at ss, which reaches its tap through the centre's pad chain.
+measures insertion. The trunk stages are planned from the ss Liberty and
+wire figures fitted to the routed trunk by ``scripts/trunk_budget.py``. The
+right-hand column is the latest sink of run 57 (runs/), from the routed
+layout with its extraction at ss, which reaches its tap through the west
+branch and an fe1 tap driver.
 
 =================================  ===============  =====================
-Stage at ss, 1.60 V, 100 C         Budget           As built (run 41)
+Stage at ss, 1.60 V, 100 C         Budget           As built (run 57)
 =================================  ===============  =====================
-clock port, buffer and root mux    0.6 ns           0.59 ns
-trunk north                        0.46 ns          0.42 ns
-trunk branch or centre pad chain   0.77 ns          1.32 ns (five cells)
-tap driver and run to the spur     0.71 ns          0.36 ns
-spur, with its delay cells         0.6 ns           0.65 ns
-gate clone                         0.4 ns           0.34 ns
-cells below the clone              0.15 ns          0.23 ns
-root and leaf cells                0.7 ns           0.66 ns
-insertion (limit 4.5 ns)           4.4 ns           4.57 ns
-skew (limit 0.6 ns)                                 0.35 ns
-spread at the gate clones (0.2)                     0.32 ns
+clock port, buffer and root mux    0.6 ns           0.58 ns
+trunk north (clkbuf_16)            0.56 ns          0.51 ns
+trunk branch (clkinv_16)           0.75 ns          0.66 ns
+tap driver and run (clkinv_16)     0.54 ns          0.52 ns
+spur, with its delay cells         0.6 ns           0.73 ns (one cell)
+gate clone                         0.4 ns           0.38 ns
+cells below the clone              0.15 ns          0.24 ns
+root and leaf cells                0.7 ns           0.62 ns
+insertion (limit 4.5 ns)           4.3 ns           4.24 ns
+skew (limit 0.6 ns)                                 0.26 ns
+spread at the gate clones (0.2)                     0.21 ns
 =================================  ===============  =====================
 
-At tt the same layout gives 2.49 ns of insertion, 0.18 ns of skew and
-0.17 ns of spread, and at ff 1.64, 0.13 and 0.11 ns. Insertion and spread
-miss at ss only. A clkbuf_16 takes about 0.3 ns before its load, so the
-trunk is one stage a run: a second stage on each branch reached the tap
-drivers 0.22 ns later (run 32). The top is set by the latest spurs with no
-delay cell and the trees behind them, so no edit of the balance reaches it.
-The earliest regional clones sit behind spurs that are up to 0.15 ns early
-but have no delay cell to resize, and a new cell adds 0.24 ns at least.
+At tt the same layout gives 2.37 ns of insertion, 0.23 ns of skew and
+0.17 ns of spread, and at ff 1.61, 0.22 and 0.16 ns. The spread misses at
+ss only. The branch and tap driver stages together take 1.18 ns where
+release 1.2's clkbuf_16 stages took 1.55 ns (run 46). The latest sinks now
+sit below clones whose spurs and trees carry delay cells, so the balance,
+not the trunk, sets the top. The earliest regional clones sit behind spurs
+that are up to 0.2 ns early but have no delay cell to resize, and the
+smallest delay cell adds 0.22 ns, which would pass the top.
 
-The enable of a gate is launched at the leaf clock, about 4.5 ns, and checked
-at the clones' clock pins, about 3.3 ns, one period later. It keeps about
-``8.32 - 1.2 - 0.25`` less its own delay and wire, near 6.8 ns.
+The enable of a gate is launched at the leaf clock, about 4.2 ns, and checked
+at the clones' clock pins, about 2.9 ns, one period later. It keeps about
+``8.32 - 1.3 - 0.25`` less its own delay and wire, near 6.8 ns.
 
 clk_ring has a small tree of its own at the west end behind its own root mux,
 ``u_clk_mux_ring``. In test mode that mux takes the output of
