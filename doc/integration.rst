@@ -7,13 +7,14 @@ serializers on its north edge, with the register ring entering and leaving on
 its west edge. Its logic runs on a regionally gated clk_core trunk, with a
 register ring on clk_ring and a scan mode on clk_scan.
 
-Its measured figures are those of run 46, the layout of release 1.2 (flow
-and commit 79688b5, RTL of commit 9dd5b77), and of its release sign-off;
-sections that name run 20 describe that earlier layout, whose floorplan,
-pins and power grid run 46 keeps. They stand in the tables of Figures and
-open items at the end, each beside the run that gave it. Release 1.1 (run
-31, commit 5d5531e) differs in its clock tree below the taps and in its
-ECO (runs/r17_clock_rise.rst, runs/r18_release_1_2.rst).
+Its measured figures are those of run 57, the layout of release 1.3 (flow
+of commit 0bf6888, released as commit 31b5b7d, RTL of commit 9dd5b77), and
+of its sign-off; sections that name run 20 describe an earlier layout whose
+power grid run 57 keeps. They stand in the tables of Figures and open items
+at the end, each beside the run that gave it. Release 1.2 (run 46, commit
+79688b5) has a core 200 um wider, pins at other places and a trunk of
+buffers (runs/r19_inverting_trunk.rst, runs/r20_outline.rst,
+runs/r21_release_1_3.rst).
 
 Outline
 -------
@@ -408,26 +409,27 @@ and the bank power of 5 mW each that the IR analysis takes.
 Figures and open items
 ----------------------
 
-These are the figures of run 46 (flow of commit 79688b5, RTL of commit
-9dd5b77), built from a clean checkout, and of its sign-off by ``make signoff
-SIGNOFF_ARGS=--release`` on that build (runs/r18_release_1_2.rst).
+These are the figures of run 57 (flow of commit 0bf6888, RTL of commit
+9dd5b77), built from a clean checkout, and of its sign-off with
+``--record``; run 58, the release run of commit 31b5b7d, repeats it
+(runs/r21_release_1_3.rst).
 
 Layout and power:
 
 =======================================  =====================================  ======================
 Figure                                   Value                                  Run
 =======================================  =====================================  ======================
-die area                                 6.272 mm2 (limit 6.36 mm2)             floorplan
-core area                                6.139 mm2                              floorplan
-starting utilization                     50.9% (planned 54% within 2 points)    floorplan of run 46
-utilization after scan stitching         57.1% (the placer's figure)             run 46
-synthesized cells                        81,345                                 sign-off of run 46
-cell area after the tree and the ECO     1.259 mm2                              sign-off of run 46
-power, bench workload                    279.2 mW (estimate for the banks)      sign-off of run 46
-static IR drop                           within 3% per rail, at 5 mW for each   sign-off of run 46
-                                         bank (estimate)
-router DRC violations                    0                                      run 46
-sign-off DRC and LVS                     no violation                           sign-off of run 46
+die area                                 6.020 mm2 (limit 6.36 mm2)             floorplan
+core area                                5.890 mm2                              floorplan
+starting utilization                     53.0% (planned 54% within 2 points)    floorplan of run 57
+utilization after placement              59.1%                                  floorplan check, run 57
+synthesized cells                        81,345                                 sign-off of run 57
+cell area after the tree and the ECO     1.251 mm2                              sign-off of run 57
+power, bench workload                    276.4 mW (estimate for the banks)      sign-off of run 57
+static IR drop                           0.08%, at 5 mW for each bank           sign-off of run 57
+                                         (estimate)
+router DRC violations                    0                                      run 57
+sign-off DRC and LVS                     no violation                           sign-off of run 57
 =======================================  =====================================  ======================
 
 Timing on the extracted layout:
@@ -435,10 +437,10 @@ Timing on the extracted layout:
 =======================================  =====================================  ======================
 Figure                                   Value                                  Run
 =======================================  =====================================  ======================
-setup slack, worst                       +0.056 ns                              sign-off of run 46
-hold slack, worst                        +0.055 ns                              sign-off of run 46
-hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 46
-port skew, clock slew                    met in both modes                      sign-off of run 46
+setup slack, worst                       +0.072 ns                              sign-off of run 57
+hold slack, worst                        +0.047 ns                              sign-off of run 57
+hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 57
+port skew, clock slew                    met in both modes                      sign-off of run 57
 =======================================  =====================================  ======================
 
 Clock, from our clock report on the routed layout with each corner's
@@ -447,18 +449,20 @@ extraction, with the 5% derates:
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   Limit       ss          tt          ff
 =======================================  ==========  ==========  ==========  ==========
-clk_core insertion                       4.5 ns      4.659 ns    2.551 ns    1.686 ns
-clk_core skew                            0.6 ns      0.320 ns    0.197 ns    0.140 ns
-spread at the regional gate clones       0.2 ns      0.249 ns    0.159 ns    0.102 ns
+clk_core insertion                       4.5 ns      4.243 ns    2.372 ns    1.609 ns
+clk_core skew                            0.6 ns      0.264 ns    0.228 ns    0.215 ns
+spread at the regional gate clones       0.2 ns      0.206 ns    0.173 ns    0.156 ns
 =======================================  ==========  ==========  ==========  ==========
 
-All three rows are from run 46. The stage budget of the latest path is given
-in the specification (section Insertion budget) for run 41, whose trunk
-run 46 keeps.
+All three rows are from run 57. The stage budget of the latest path is given
+in the specification (section Insertion budget). The insertion is 0.42 ns
+less at ss than release 1.2's (0.18 at tt, 0.08 at ff), so a chip tree
+balanced to release 1.2's latencies must be balanced again: the port budgets
+count from the block's mean register arrival, which moves by about as much.
 
 What is open, each with its figure:
 
-- clk_core insertion of 4.659 ns against 4.5 ns at ss, and the spread at the
-  clones of 0.249 ns at ss against 0.2 ns (run 46); tt and ff meet both.
-  The hand-off's trunk tap report fails at ss for that spread.
-- The floorplan's starting utilization, 50.9% against 54% within 2 points.
+- The spread at the gate clones of 0.206 ns at ss against 0.2 ns (run 57);
+  tt and ff meet it. The hand-off's trunk tap report fails at ss for that
+  spread.
+

@@ -105,4 +105,11 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 56   (merge)   route        -0.967     -29.4     +0.123     19,324    0
 56   (merge)   ECO          -0.268     -3.43     +0.059 ff            0      1 of 4 rounds kept, timer
                                                                              to group 3 left
+57   0bf6888   after scan   +0.363     0                    8,793            53.0% outline (35 um)
+57   0bf6888   clock tree   +0.128               +0.100 ff  18,294           ins. 4.310, clock share 248
+57   0bf6888   route        -0.266     -1.71     +0.070     19,097    0      836 input port diodes
+57   0bf6888   ECO                                                           start -0.418, 3 rounds kept
+57   0bf6888   final        +0.072     0         +0.047 ff            0      ins. 4.243, spread 0.206
+57   0bf6888   sign-off     +0.072     0         +0.047               0      --record, SIGNOFF PASS
+58   31b5b7d   release      +0.072     0         +0.047               0      clean checkout, SIGNOFF PASS
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
