@@ -87,31 +87,29 @@ proc run_report {} {
   # The trunk inverts in pairs. A sink, a gate clone or a root mux's test
   # input behind an odd count would take the falling edge. The shift clock
   # reaches the core trunk at the root mux's test input, and the ring clock
-  # has a tree of its own.
-  set inverted_pins {}
+  # has a tree of its own. Each inverted gate clone and test input is named,
+  # then the inverted sinks that no inverted gate explains.
+  set inverted [dict create gates {} tests {} sinks {} below {}]
   foreach port {clk_core clk_scan clk_ring} {
     set port_walk [expr {$port eq "clk_core" ? $walk : [clock_walk $port]}]
-    foreach sink [dict get $port_walk sinks] {
-      if {[lindex $sink 3]} {
-        lappend inverted_pins [lindex $sink 0]
-      }
-    }
-    foreach gate [dict get $port_walk gates] {
-      if {[lindex $gate 2]} {
-        lappend inverted_pins [lindex $gate 0]/CLK
-      }
-    }
-    foreach test [dict get $port_walk tests] {
-      if {[lindex $test 1]} {
-        lappend inverted_pins [lindex $test 0]
-      }
+    dict for {kind pins} [clock_inverted $port_walk] {
+      dict lappend inverted $kind {*}$pins
     }
   }
-  foreach pin [lrange $inverted_pins 0 9] {
+  set named [concat [dict get $inverted gates] [dict get $inverted tests] [dict get $inverted sinks]]
+  foreach pin [lrange $named 0 9] {
     puts "  inverted clock at [plain $pin]"
   }
-  verdict polarity [expr {[llength $inverted_pins] == 0}] \
-    "[llength $inverted_pins] sinks, gate clones and test inputs behind an odd number of inverters"
+  if {[llength $named] > 10} {
+    puts "  and [expr {[llength $named] - 10}] more inverted pins"
+  }
+  set below [llength [dict get $inverted below]]
+  set inverted_sinks [expr {[llength [dict get $inverted sinks]] + $below}]
+  set inverted_gates [llength [dict get $inverted gates]]
+  set inverted_tests [llength [dict get $inverted tests]]
+  verdict polarity [expr {$inverted_sinks + $inverted_gates + $inverted_tests == 0}] \
+    "$inverted_sinks sinks, $inverted_gates gate clones and $inverted_tests test inputs behind an odd number\
+     of inverters, $below of the sinks below an inverted gate clone"
 
   # REGIONAL GATES
   # Every regional gate stands as clones among its sinks, each named after

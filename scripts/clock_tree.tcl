@@ -114,6 +114,50 @@ proc clock_walk {port_name} {
   return [dict create sinks $sinks passed $passed gates $gates tests $tests unexpected $unexpected]
 }
 
+# POLARITY
+# A sink, a gate's clock pin or a root mux's test input behind an odd number
+# of inverters takes the falling edge of its port. Returns the inverted pins
+# of a walk by kind: gates (their clock pins), tests, sinks, and below for
+# the inverted sinks under an inverted gate, whose fault is that gate's.
+proc clock_inverted {walk} {
+  set inverted_gates [dict create]
+  set gates {}
+  foreach gate [dict get $walk gates] {
+    lassign $gate name above inverted
+    if {$inverted} {
+      dict set inverted_gates $name 1
+      lappend gates $name/CLK
+    }
+  }
+  set tests {}
+  foreach test [dict get $walk tests] {
+    lassign $test pin inverted
+    if {$inverted} {
+      lappend tests $pin
+    }
+  }
+  set sinks {}
+  set below {}
+  foreach sink [dict get $walk sinks] {
+    lassign $sink pin role above inverted
+    if {!$inverted} {
+      continue
+    }
+    set under 0
+    foreach name $above {
+      if {[dict exists $inverted_gates $name]} {
+        set under 1
+      }
+    }
+    if {$under} {
+      lappend below $pin
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return [dict create gates $gates tests $tests sinks $sinks below $below]
+}
+
 # DESIGN INPUT
 # A DEF is read as placed; a Verilog netlist is linked under its top module.
 proc read_design {path top} {

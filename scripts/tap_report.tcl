@@ -57,7 +57,8 @@ proc run_report {} {
   set block [ord::get_db_block]
   set rows {}
   set regional {}
-  set gate_names [lmap item [dict get [clock_walk clk_core] gates] {lindex $item 0}]
+  set walk [clock_walk clk_core]
+  set gate_names [lmap item [dict get $walk gates] {lindex $item 0}]
   foreach {region fraction} $GATE_TAPS {
     set found [lsearch -all -inline -regexp $gate_names "(^|\[./\])[string map {. \\.} $region](\[./\]|\$)"]
     if {![llength $found]} {
@@ -65,7 +66,7 @@ proc run_report {} {
     }
     lappend regional {*}$found
   }
-  foreach item [lsort -index 0 [dict get [clock_walk clk_core] gates]] {
+  foreach item [lsort -index 0 [dict get $walk gates]] {
     lassign $item name above
     if {[llength $above]} {
       continue
@@ -120,11 +121,32 @@ proc run_report {} {
     puts "  $line"
   }
 
+  # POLARITY
+  # An arrival in the table is the rising edge's only where the gate's clock
+  # pin has the port's polarity. The shift clock enters the trunk at the root
+  # mux's test input, so the test inputs on the walks from clk_core and
+  # clk_scan count too. The sinks are the clock report's.
+  set inverted [clock_inverted $walk]
+  set inverted_gates {}
+  foreach row $rows {
+    set pin [[lindex $row 1] getName]/CLK
+    if {$pin in [dict get $inverted gates]} {
+      lappend inverted_gates $pin
+    }
+  }
+  set inverted_tests [concat [dict get $inverted tests] [dict get [clock_inverted [clock_walk clk_scan]] tests]]
+  foreach pin [lrange [concat $inverted_gates $inverted_tests] 0 9] {
+    puts "  inverted clock at [plain $pin]"
+  }
+
   # VERDICT
-  set ok [expr {$regional_spread <= $max_gate_spread}]
-  puts [format "%s gate_spread %s: %.3f ns over %d regional gate clones, at most %.1f ns" [expr {$ok ? "PASS" : "FAIL"}] \
+  set polarity_ok [expr {[llength $inverted_gates] + [llength $inverted_tests] == 0}]
+  puts [format "%s polarity %s: %d gate clones and %d test inputs behind an odd number of inverters" \
+    [expr {$polarity_ok ? "PASS" : "FAIL"}] $corner [llength $inverted_gates] [llength $inverted_tests]]
+  set spread_ok [expr {$regional_spread <= $max_gate_spread}]
+  puts [format "%s gate_spread %s: %.3f ns over %d regional gate clones, at most %.1f ns" [expr {$spread_ok ? "PASS" : "FAIL"}] \
     $corner $regional_spread [llength $regional_arrivals] $max_gate_spread]
-  return $ok
+  return [expr {$polarity_ok && $spread_ok}]
 }
 
 if {[catch {run_report} ok]} {
