@@ -52,6 +52,10 @@ clock-report: $(CHECKS_VIEWS)
 	done; \
 	echo "clock report: $$failed of $(words $(CHECKS_CORNERS)) corners failed"; [ $$failed -eq 0 ]
 
+# The broken copy has u_gate_fe0 behind two delay cells, and a flip-flop, a
+# clone of u_gate_fe1 and the root mux's test input each behind an inverter.
+# The polarity verdict must count each of the three once, beside the clone's
+# own sinks, and name each of them.
 clock-report-bad: $(CHECKS_VIEWS)
 	$(call checks_need,$(CLOCK_DEF))
 	@mkdir -p $(CHECKS_DIR)/bad
@@ -60,14 +64,25 @@ clock-report-bad: $(CHECKS_VIEWS)
 	  || { tail -n 20 $(CHECKS_DIR)/bad/clock_make.log; exit 1; }
 	@if CLOCK_DEF=$(abspath $(CHECKS_DIR)/bad/clock.def) CORNER=ss_100C_1v60 \
 	    $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/bad/clock.log 2>&1; then \
-	  echo "the clock report passed a tree with two delay cells before u_gate_fe0 and an inverted flip-flop"; exit 1; \
+	  echo "the clock report passed a tree with two delay cells before u_gate_fe0 and an inverted flip-flop, gate clone and test input"; exit 1; \
 	fi
 	@grep -q "^FAIL gate_spread " $(CHECKS_DIR)/bad/clock.log || { tail -n 20 $(CHECKS_DIR)/bad/clock.log; echo "the gate spread was not found"; exit 1; }
-	@grep -q "^FAIL polarity [^:]*: 1 sinks" $(CHECKS_DIR)/bad/clock.log || { tail -n 20 $(CHECKS_DIR)/bad/clock.log; echo "the inverted flip-flop was not found"; exit 1; }
+	@set -- $$(sed -nE 's/^FAIL polarity [^:]*: ([0-9]+) sinks, ([0-9]+) gate clones and ([0-9]+) test inputs behind an odd number of inverters, ([0-9]+) of the sinks below an inverted gate clone$$/\1 \2 \3 \4/p' \
+	    $(CHECKS_DIR)/bad/clock.log); \
+	  if [ $$# -ne 4 ] || [ $$(($$1 - $$4)) -ne 1 ] || [ $$2 -ne 1 ] || [ $$3 -ne 1 ]; then \
+	    grep "^FAIL polarity" $(CHECKS_DIR)/bad/clock.log || tail -n 20 $(CHECKS_DIR)/bad/clock.log; \
+	    echo "the polarity verdict does not count one flip-flop, one gate clone and one test input"; exit 1; \
+	  fi
+	@[ $$(grep -cE '^bad_clock_tree: inverted (flip-flop|clone|test input) ' $(CHECKS_DIR)/bad/clock_make.log) -eq 3 ] \
+	  || { echo "the broken copy does not list its three inverted pins"; exit 1; }
+	@sed -nE 's/^bad_clock_tree: inverted (flip-flop|clone|test input) //p' $(CHECKS_DIR)/bad/clock_make.log | while read -r pin; do \
+	  grep -qxF "  inverted clock at $$pin" $(CHECKS_DIR)/bad/clock.log || { echo "the inverted $$pin is not named"; exit 1; }; \
+	done
 	@awk '$$1 == "fe0" && $$NF + 0 > 200 { found = 1 } END { exit !found }' $(CHECKS_DIR)/bad/clock.log \
 	  || { echo "u_gate_fe0 is not the late gate"; exit 1; }
-	@echo "the clock report failed the delayed gate and the inverted flip-flop as it should:"
-	@grep -E "^FAIL|^  fe0 |^  inverted clock" $(CHECKS_DIR)/bad/clock.log
+	@echo "the clock report failed the delayed gate and the inverted flip-flop, gate clone and test input as it should:"
+	@grep -h "^bad_clock_tree: inverted" $(CHECKS_DIR)/bad/clock_make.log
+	@grep -E "^FAIL|^  fe0 |^  inverted clock|^  and " $(CHECKS_DIR)/bad/clock.log
 
 # RESET RECOVERY AND REMOVAL
 # Recovery at ss and removal at ff by region, one openroad session a corner.

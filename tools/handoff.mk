@@ -58,7 +58,7 @@ handoff-taps:
 	  $(HANDOFF_ENV) TAP_DEF=$(abspath $(HANDOFF_DEF)) TAP_SPEF=$(abspath $(HANDOFF_INPUT)/$(TOP).$$corner.spef) \
 	    TAP_TABLE=$(abspath $(HANDOFF_DIR)/trunk_taps/$$corner.txt) CORNER=$$corner \
 	    $(CHECKS_OPENROAD) scripts/tap_report.tcl > $(HANDOFF_DIR)/trunk_taps/$$corner.log 2>&1 || failed=$$((failed + 1)); \
-	  grep -E '^(PASS|FAIL|  regional gates|  all gates)' $(HANDOFF_DIR)/trunk_taps/$$corner.log \
+	  grep -E '^(PASS|FAIL|  regional gate clones|  all gates|  inverted clock)' $(HANDOFF_DIR)/trunk_taps/$$corner.log \
 	    || tail -n 20 $(HANDOFF_DIR)/trunk_taps/$$corner.log; \
 	  echo "trunk taps $$corner: $$(( $$(date +%s) - start )) s"; \
 	done; \
@@ -75,8 +75,10 @@ handoff-pins:
 
 # BROKEN INPUTS
 # The tap report gets u_gate_fe0 behind two delay cells, which the ss
-# parasitics do not cover, and the pin tables get link_word[0] moved to the
-# north edge and frame_data[0] and frame_data[1] swapped.
+# parasitics do not cover, and a clone of u_gate_fe1 and the root mux's test
+# input each behind an inverter (with a flip-flop, which is the clock
+# report's). The pin tables get link_word[0] moved to the north edge and
+# frame_data[0] and frame_data[1] swapped.
 handoff-bad:
 	$(call checks_need,$(HANDOFF_DEF) $(HANDOFF_SS_SPEF) $(HANDOFF_PIN_DEF) $(HANDOFF_SRAM))
 	@mkdir -p $(HANDOFF_DIR)/bad
@@ -86,13 +88,22 @@ handoff-bad:
 	@if $(HANDOFF_ENV) TAP_DEF=$(abspath $(HANDOFF_DIR)/bad/taps.def) TAP_SPEF=$(abspath $(HANDOFF_SS_SPEF)) \
 	    TAP_TABLE=$(abspath $(HANDOFF_DIR)/bad/taps.txt) CORNER=ss_100C_1v60 \
 	    $(CHECKS_OPENROAD) scripts/tap_report.tcl > $(HANDOFF_DIR)/bad/taps.log 2>&1; then \
-	  echo "the tap report passed a trunk with two delay cells before u_gate_fe0"; exit 1; \
+	  echo "the tap report passed a trunk with two delay cells before u_gate_fe0 and an inverted gate clone and test input"; exit 1; \
 	fi
 	@grep -q "^FAIL gate_spread " $(HANDOFF_DIR)/bad/taps.log || { tail -n 20 $(HANDOFF_DIR)/bad/taps.log; echo "the gate spread was not found"; exit 1; }
 	@awk '$$2 == "regional" && $$3 ~ /u_gate_fe0/ && $$NF + 0 > 200 { found = 1 } END { exit !found }' $(HANDOFF_DIR)/bad/taps.log \
 	  || { echo "u_gate_fe0 is not the late gate"; exit 1; }
-	@echo "the tap report failed the delayed gate as it should:"
+	@grep -q "^FAIL polarity [^:]*: 1 gate clones and 1 test inputs behind" $(HANDOFF_DIR)/bad/taps.log \
+	  || { grep "^FAIL polarity" $(HANDOFF_DIR)/bad/taps.log || tail -n 20 $(HANDOFF_DIR)/bad/taps.log; \
+	       echo "the tap report's polarity verdict does not count one gate clone and one test input"; exit 1; }
+	@[ $$(grep -cE '^bad_clock_tree: inverted (clone|test input) ' $(HANDOFF_DIR)/bad/taps_make.log) -eq 2 ] \
+	  || { echo "the broken copy does not list its inverted clone and test input"; exit 1; }
+	@sed -nE 's/^bad_clock_tree: inverted (clone|test input) //p' $(HANDOFF_DIR)/bad/taps_make.log | while read -r pin; do \
+	  grep -qxF "  inverted clock at $$pin" $(HANDOFF_DIR)/bad/taps.log || { echo "the inverted $$pin is not named"; exit 1; }; \
+	done
+	@echo "the tap report failed the delayed gate and the inverted gate clone and test input as it should:"
 	@grep -E "^FAIL|u_gate_fe0" $(HANDOFF_DIR)/bad/taps.log | awk '$$NF + 0 > 200 || /^FAIL/'
+	@grep "^  inverted clock at" $(HANDOFF_DIR)/bad/taps.log
 	tclsh tests/cases/bad_floorplan.tcl $(HANDOFF_PIN_DEF) $(HANDOFF_DIR)/bad/pins.def
 	@if $(HANDOFF_ENV) PINS_DEF=$(abspath $(HANDOFF_DIR)/bad/pins.def) PINS_OUT=$(abspath $(HANDOFF_DIR)/bad/pins) \
 	    $(CHECKS_OPENROAD) scripts/pin_orders.tcl > $(HANDOFF_DIR)/bad/pins.log 2>&1; then \
