@@ -502,11 +502,14 @@ layout of run 46. Figures marked as estimates come from placement.
      - medium
      - The clock report's polarity verdict walks clk_core, clk_scan and
        clk_ring and fails any sink, gate clone or root mux test input
-       behind an odd number of inverters. Its bad case puts one flip-flop
-       behind an inverter. Not covered: a bad case with an inverted gate
-       clone or test input, and a polarity verdict in the tap report, where
-       an inverted clone would show only as 4 ns of spread.
-     - own clock report at ss, tt and ff; ``clock-report-bad``
+       behind an odd number of inverters. The tap report judges the
+       polarity of its gate clones and test inputs on the same walk, where
+       an inverted clone had shown only as 4 ns of spread. The bad case
+       puts a flip-flop, a clone of u_gate_fe1 and the root mux's test
+       input each behind an inverter: ``clock-report-bad`` must count and
+       name all three, ``handoff-bad`` the clone and the test input.
+     - own clock report and tap report at ss, tt and ff;
+       ``clock-report-bad`` and ``handoff-bad``
    * - N3
      - Each branch's clkinv_16 drives 0.57 to 0.62 pF at 0.62 to 0.66 ns of
        slew on estimates. Run 46's routed branches came out at 0.97 to 1.18
