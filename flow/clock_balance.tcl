@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] balance_settings.tcl]
 set_thread_count $NUM_CORES
 file mkdir $REPORTS_DIR
 read_libraries
@@ -154,6 +155,23 @@ proc find_leaves {} {
   }
 }
 
+# A trim load is a clock cell whose input hangs on a spur net and whose
+# output is left open. It slows the spur by its input capacitance through
+# the spur buffer's output resistance, in steps of 2 to 75 ps at ss.
+proc is_trim {inst} {
+  return [string match clock_balance_trim_* [$inst getName]]
+}
+
+proc leaf_trims {leaf} {
+  set trims {}
+  foreach iterm [signal_loads [[output_of $leaf] getNet]] {
+    if {[is_trim [$iterm getInst]]} {
+      lappend trims [$iterm getInst]
+    }
+  }
+  return $trims
+}
+
 # Clock inputs of the gate clones grouped by the spur buffer that drives
 # them, in leaf_sinks, so that a spur is balanced as a leaf is.
 proc find_spurs {} {
@@ -166,7 +184,9 @@ proc find_spurs {} {
       continue
     }
     foreach iterm [signal_loads [[output_of $inst] getNet]] {
-      lappend leaf_sinks([$inst getName]) [sta::db_to_sta_pin $iterm]
+      if {![is_trim [$iterm getInst]]} {
+        lappend leaf_sinks([$inst getName]) [sta::db_to_sta_pin $iterm]
+      }
     }
   }
   if {![array size leaf_sinks]} {
@@ -419,7 +439,8 @@ proc take_spot {x y width} {
 # TRIAL EDITS
 # An edit is a list of steps: size INST OLD NEW, place INST X Y ORIENT OLD_X
 # OLD_Y OLD_ORIENT, add LEAF MASTER NAME X Y ORIENT (a delay cell right in
-# front of the leaf cell) and remove INST. A trial removal only unhooks the
+# front of the leaf cell), trim LEAF MASTER NAME X Y ORIENT (a trim load on
+# the leaf cell's output net), untrim INST and remove INST. A trial removal only unhooks the
 # cell and keeps its output net, so that the wires that stay are not lost; a
 # committed one deletes both. Committed edits collect the nets whose wires
 # must be laid again in touched_nets.
@@ -472,6 +493,30 @@ proc apply_step {step commit} {
         touch $net
       }
     }
+    trim {
+      lassign $step kind leaf_name master name x y orient
+      set net [[output_of [$block findInst $leaf_name]] getNet]
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      [input_of $inst] connect $net
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {$commit} {
+        touch $net
+      }
+    }
+    untrim {
+      set inst [$block findInst [lindex $step 1]]
+      set input [input_of $inst]
+      set net [$input getNet]
+      $input disconnect
+      if {$commit} {
+        touch $net
+        odb::dbInst_destroy $inst
+      } else {
+        dict set removed [$inst getName] $net
+      }
+    }
     remove {
       set inst [$block findInst [lindex $step 1]]
       set input [input_of $inst]
@@ -522,6 +567,14 @@ proc undo_step {step} {
       $input connect $net
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $new_net
+    }
+    trim {
+      odb::dbInst_destroy [$block findInst [lindex $step 3]]
+    }
+    untrim {
+      set name [lindex $step 1]
+      [input_of [$block findInst $name]] connect [dict get $removed $name]
+      dict unset removed $name
     }
     remove {
       set name [lindex $step 1]
@@ -587,9 +640,10 @@ proc leaf_delay {leaf_name} {
 }
 
 # A leaf past the top costs four times its miss.
-proc edit_cost {predicted added} {
-  global balance_top balance_target cell_cost
-  return [expr {abs($predicted - $balance_target) + 4.0 * max(0.0, $predicted - $balance_top) + $cell_cost * $added}]
+proc edit_cost {predicted added trims} {
+  global balance_top balance_target cell_cost trim_cost
+  return [expr {abs($predicted - $balance_target) + 4.0 * max(0.0, $predicted - $balance_top) \
+    + $cell_cost * $added + $trim_cost * $trims}]
 }
 
 # A size edit that widens a cell moves it to the free sites nearest the
@@ -614,9 +668,10 @@ proc size_edit {inst master leaf} {
 # only gets narrower, so that its sinks keep their wires, and cells added in
 # this search are not edited again.
 proc edit_choices {leaf_name name fresh} {
-  global block db BALANCE_CELLS unit_cells
+  global block db BALANCE_CELLS unit_cells trim_cells
   set leaf [$block findInst $leaf_name]
   set choices {}
+  set delay_cells [expr {[llength $trim_cells] ? {} : $BALANCE_CELLS}]
   set master [[$leaf getMaster] getName]
   if {$master in $unit_cells} {
     foreach other $unit_cells {
@@ -630,18 +685,41 @@ proc edit_choices {leaf_name name fresh} {
       continue
     }
     set master [[$inst getMaster] getName]
-    foreach other $BALANCE_CELLS {
+    foreach other $delay_cells {
       if {$other ne $master} {
         lappend choices [size_edit $inst $other $leaf]
       }
     }
-    lappend choices [list [list remove [$inst getName]]]
+    if {[llength $delay_cells]} {
+      lappend choices [list [list remove [$inst getName]]]
+    }
   }
   lassign [$leaf getLocation] x y
-  foreach master $BALANCE_CELLS {
+  foreach master $delay_cells {
     set spot [find_spot $x $y [[$db findMaster $master] getWidth]]
     if {[llength $spot]} {
       lappend choices [list [list add $leaf_name $master $name {*}$spot]]
+    }
+  }
+
+  # TRIM LOADS
+  foreach inst [leaf_trims $leaf] {
+    if {[$inst getName] in $fresh} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach other $trim_cells {
+      if {$other ne $master} {
+        lappend choices [size_edit $inst $other $leaf]
+      }
+    }
+    lappend choices [list [list untrim [$inst getName]]]
+  }
+  set trim_name [string map {clock_balance_ clock_balance_trim_} $name]
+  foreach master $trim_cells {
+    set spot [find_spot $x $y [[$db findMaster $master] getWidth]]
+    if {[llength $spot]} {
+      lappend choices [list [list trim $leaf_name $master $trim_name {*}$spot]]
     }
   }
   return [lsearch -all -inline -not -exact $choices {}]
@@ -651,19 +729,21 @@ proc edit_choices {leaf_name name fresh} {
 # ps or more, and the sites that it takes are reserved. Returns the edits and the predicted
 # latest sink; the leaf is left as found.
 proc plan_leaf {leaf_name latest} {
-  global block db BALANCE_STEPS BALANCE_MAX_SLEW balance_cell_count input_slew_limit
+  global block db BALANCE_STEPS balance_cell_count input_slew_limit sink_slew_limit
   lassign [leaf_delay $leaf_name] base_delay base_slew base_input_slew
   # A unit already over a bound may keep its slew within 5 ps, since the
   # timer moves it by a picosecond on any edit: with no margin, no edit of a
   # long spur (0.375 ns at its clones) was ever taken. The cells in front of
   # the sinks have a bound of their own, since a spur buffer whose delay cell
   # goes sees the slew of its tap driver's net (0.42 ns in run 35).
-  set slew_bound [expr {max($BALANCE_MAX_SLEW, $base_slew + 0.005)}]
+  set slew_bound [expr {max($sink_slew_limit, $base_slew + 0.005)}]
   set input_bound [expr {max($input_slew_limit, $base_input_slew + 0.005)}]
   set edits {}
   set fresh {}
+  set added 0
+  set trims 0
   set predicted $latest
-  set cost [edit_cost $predicted 0]
+  set cost [edit_cost $predicted 0 0]
   for {set step 0} {$step < $BALANCE_STEPS} {incr step} {
     set name [format "clock_balance_%d" [expr {$balance_cell_count + [llength $fresh] + 1}]]
     set best {}
@@ -674,9 +754,10 @@ proc plan_leaf {leaf_name latest} {
       if {$slew > $slew_bound || $input_slew > $input_bound} {
         continue
       }
-      set try_added [expr {[llength $fresh] + ([lindex $edit 0 0] eq "add")}]
+      set try_added [expr {$added + ([lindex $edit 0 0] eq "add")}]
+      set try_trims [expr {$trims + ([lindex $edit 0 0] eq "trim")}]
       set try_predicted [expr {$latest + $delay - $base_delay}]
-      set try_cost [edit_cost $try_predicted $try_added]
+      set try_cost [edit_cost $try_predicted $try_added $try_trims]
       if {![llength $best] || $try_cost < [lindex $best 0]} {
         set best [list $try_cost $edit $try_predicted]
       }
@@ -689,10 +770,11 @@ proc plan_leaf {leaf_name latest} {
     lappend edits $edit
     foreach item $edit {
       switch [lindex $item 0] {
-        add {
+        add - trim {
           lassign $item kind leaf master new_name x y
           take_spot $x $y [[$db findMaster $master] getWidth]
           lappend fresh $new_name
+          incr [expr {$kind eq "add" ? "added" : "trims"}]
         }
         place {
           lassign $item kind inst_name x y
@@ -707,10 +789,13 @@ proc plan_leaf {leaf_name latest} {
   return [list $edits $predicted [llength $fresh]]
 }
 
-# Latest sink of a leaf with every delay cell in front taken out.
+# Latest sink of a leaf with every delay cell in front and every trim load
+# taken out.
 proc leaf_floor {leaf_name latest} {
   global block
-  set edit [lmap inst [front_cells [$block findInst $leaf_name]] {list remove [$inst getName]}]
+  set leaf [$block findInst $leaf_name]
+  set edit [concat [lmap inst [front_cells $leaf] {list remove [$inst getName]}] \
+    [lmap inst [leaf_trims $leaf] {list untrim [$inst getName]}]]
   if {![llength $edit]} {
     return $latest
   }
@@ -904,7 +989,7 @@ proc balance_rounds {kind finder rounds band slack} {
     # EDITS
     set before [edits_begin]
     set new_cells {}
-    array set kinds {size 0 add 0 remove 0}
+    array set kinds {size 0 add 0 remove 0 trim 0 untrim 0}
     foreach {name edits latest predicted} $plans {
       set words {}
       foreach edit $edits {
@@ -919,6 +1004,13 @@ proc balance_rounds {kind finder rounds band slack} {
             lappend new_cells [lindex $step 3]
             lappend words [format "+%s" [regsub {^sky130_fd_sc_hd__} [lindex $step 2] {}]]
           }
+          trim {
+            lappend new_cells [lindex $step 3]
+            lappend words [format "trim %s" [regsub {^sky130_fd_sc_hd__} [lindex $step 2] {}]]
+          }
+          untrim {
+            lappend words [format "-%s" [lindex $step 1]]
+          }
           remove {
             lappend words [format "-%s" [lindex $step 1]]
           }
@@ -926,7 +1018,7 @@ proc balance_rounds {kind finder rounds band slack} {
       }
       lappend leaf_edits($name) [format "%s round %d %.3f to %.3f ns: %s" $kind $round $latest $predicted [join $words ", "]]
     }
-    puts "balance $kind round $round: $kinds(add) delay cells added, $kinds(remove) removed, $kinds(size) cells resized"
+    puts "balance $kind round $round: $kinds(add) delay cells added, $kinds(remove) removed, $kinds(size) cells resized, $kinds(trim) trim loads added, $kinds(untrim) removed"
 
     edits_end "$kind round $round" $before $new_cells
     $finder
@@ -1048,11 +1140,29 @@ set BALANCE_REACH $SPUR_BALANCE_REACH
 release_leaves
 set unit_cells $SPUR_BALANCE_CELLS
 set cell_cost $SPUR_BALANCE_CELL_COST
+set trim_cells {}
+set trim_cost $SPUR_TRIM_COST
+set sink_slew_limit $BALANCE_MAX_SLEW
 set input_slew_limit $SPUR_BALANCE_INPUT_SLEW
 balance_rounds spur find_spurs $SPUR_BALANCE_ROUNDS $SPUR_BALANCE_WINDOW $SPUR_BALANCE_SLACK
 if {[trim_chains]} {
   balance_rounds spur find_spurs $SPUR_BALANCE_ROUNDS $SPUR_BALANCE_WINDOW $SPUR_BALANCE_SLACK
 }
+
+# TRIM LOADS
+find_spurs
+release_leaves
+set unit_cells {}
+set trim_cells $SPUR_TRIM_LOADS
+set sink_slew_limit $SPUR_TRIM_MAX_SLEW
+balance_rounds trim find_spurs $SPUR_TRIM_ROUNDS $SPUR_TRIM_WINDOW $SPUR_TRIM_SLACK
+set trim_count 0
+foreach inst [$block getInsts] {
+  if {[is_trim $inst]} {
+    incr trim_count
+  }
+}
+puts "balance trim: $trim_count trim loads on spur nets"
 find_spurs
 lassign [spur_spread] earliest latest count
 puts [format "balance spurs after: %d clone clock pins from %.3f to %.3f ns, spread %.3f ns at ss" \
@@ -1068,6 +1178,8 @@ find_roots
 release_leaves
 set unit_cells $TREE_BALANCE_CELLS
 set cell_cost $TREE_BALANCE_CELL_COST
+set trim_cells {}
+set sink_slew_limit $BALANCE_MAX_SLEW
 set input_slew_limit $SPUR_BALANCE_INPUT_SLEW
 balance_rounds tree find_roots $TREE_BALANCE_ROUNDS $TREE_BALANCE_WINDOW $TREE_BALANCE_SLACK
 
@@ -1077,6 +1189,8 @@ find_leaves
 release_leaves
 set unit_cells $BALANCE_LEAF_CELLS
 set cell_cost $BALANCE_CELL_COST
+set trim_cells {}
+set sink_slew_limit $BALANCE_MAX_SLEW
 set input_slew_limit $BALANCE_MAX_SLEW
 balance_rounds leaf find_leaves $BALANCE_ROUNDS $BALANCE_WINDOW $BALANCE_SLACK
 
