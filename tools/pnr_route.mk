@@ -14,7 +14,7 @@ ROUTE_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTE_MODES    := func shift
 
 ROUTE_INPUTS := $(FLOW_SETTINGS) flow/route.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/4_cts.odb
-BALANCE_INPUTS := $(FLOW_SETTINGS) flow/clock_balance.tcl flow/extract.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
+BALANCE_INPUTS := $(FLOW_SETTINGS) flow/clock_balance.tcl flow/balance_settings.tcl flow/extract.tcl $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_route.odb
 ECO_INPUTS   := $(FLOW_SETTINGS) flow/eco.tcl flow/eco_judge.tcl flow/eco_paths.tcl flow/extract.tcl flow/antenna_check.tcl scripts/eco_select.tcl tools/eco_rounds.sh $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_balance.odb
 FINAL_INPUTS := $(FLOW_SETTINGS) flow/final.tcl flow/extract.tcl flow/merge_gds.py $(ROUTE_SDC) /opt/signoff/sdc.tcl $(ROUTE_VIEWS) $(PNR_DIR)/5_eco.odb
 
