@@ -67,5 +67,10 @@ expect trunk_budget_parity 2 python3 scripts/trunk_budget.py --plan 'inverting b
   --stage 'fe driver=clkbuf_16'
 expect_line trunk_budget_parity "ODD PARITY: inverting branch, drivers of 14: fe tap"
 
+# SPUR STEPS
+expect spur_steps 0 python3 scripts/spur_steps.py $cases/spur_table.txt --below 0.17
+expect_line spur_steps "  +clkinv_4      10.9    0.611    0.466   +0.020"
+expect spur_steps_no_rows 1 python3 scripts/spur_steps.py $cases/spur_table_no_rows.txt
+
 echo "script checks: $failed failed"
 [ "$failed" -eq 0 ]

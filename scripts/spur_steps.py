@@ -34,9 +34,11 @@ def read_spurs(path):
 
 
 def main():
+    pdk = os.environ.get('PDK_ROOT', '/opt/pdk')
     parser = argparse.ArgumentParser(description='Delay steps of an early spur from the Liberty tables')
-    parser.add_argument('liberty')
     parser.add_argument('spurs', help='table written by scripts/spur_report.tcl')
+    parser.add_argument('--liberty', default=pdk + '/sky130A/libs.ref/sky130_fd_sc_hd/lib/'
+                        'sky130_fd_sc_hd__ss_100C_1v60.lib')
     parser.add_argument('--below', type=float, default=0.15,
                         help='spurs whose earliest clone is this far before the latest, ns')
     parser.add_argument('--slew-limit', type=float, default=0.75)
