@@ -589,3 +589,135 @@ layout of run 46. Figures marked as estimates come from placement.
        ns (run 55). The gaps of run 49 overflowed by 2 to 3 tracks.
      - floorplan check (pins, bank spacing, starting utilization); scan
        stage setup; the release run's route and ECO
+
+Review of the spur trim loads
+-----------------------------
+
+The balance's finer spur steps changed the clock plan again, so the
+requirements, the changed balance and the step table from the ss Liberty
+were reviewed by working cases. The first plan let every spur round narrow a
+spur buffer down to clkbuf_2 and add trim loads, and a trial of it on run
+57's route gave 0.253 ns of regional spread at the balance (the release's
+balance of the same route gave 0.201 ns). Findings T1 to T3 are from that
+trial. The plan that landed keeps the spur rounds as they were and adds two
+trim rounds after them (run 59).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The top is the latest clone with every delay cell and trim taken
+       out, but a narrowed spur buffer cannot be widened again. In the
+       trial, spur_fe1_26 went from clkbuf_16 to clkbuf_8, routed late and
+       set the next round's top at 3.069 ns against 2.976 ns, so every spur
+       was aimed 0.09 ns later and the latest leaf rose from 4.224 to 4.375
+       ns.
+     - high
+     - Spur buffers keep the sizes of release 1.3 (clkbuf_16 and
+       clkbuf_8). The step table shows why clkbuf_4 and clkbuf_2 are of no
+       use on the early spurs: 0.75 to 1.8 ns of slew at their loads. In
+       run 59 the top moves from 2.993 to 3.013 ns over the trim rounds.
+     - balance log, top of each round
+   * - T2
+     - A trim adds a pin to its spur net, so the whole net (up to 1,300 um)
+       is routed again, which moves the spur by more than the trim's step.
+       Routed minus predicted in the trial was -0.146 to +0.109 ns. The
+       timer's estimate of a trim itself holds: a clkinv_4 on spur_fe0_2
+       gave +22 ps against +20 ps from the Liberty.
+     - high
+     - Trims are added only after the spur rounds, only to the spurs more
+       than 0.1 ns before the top, and nothing else is edited, so the
+       other spur nets keep their wires. A second round corrects the first
+       round's misses with the same fine steps. Run 59: 19 spurs in round
+       1 (misses -0.015 to +0.107 ns), 6 in round 2 (-0.002 to +0.009 ns).
+     - balance log; spur report
+   * - T3
+     - The last round's misses are never measured against the top again.
+     - medium
+     - The clock report and the tap report measure the final layout at
+       every corner, and a miss there fails them.
+     - clock report and tap report on the final layout
+   * - T4
+     - A trim raises the slew at the clone's clock pin, and the clone's own
+       delay grows with it at ss (sdlclkp_4, CLK to GCLK: 0.425 ns at 0.27
+       ns of slew, 0.539 ns at 0.60), but not at ff. Trees evened at ss can
+       then stand apart at ff.
+     - medium
+     - The tree balance runs after the trims on the ss extraction. Skew at
+       tt and ff is measured by the clock report.
+     - clock report at ss, tt and ff
+   * - T5
+     - The 0.6 ns slew bound of the trim rounds applies to predictions, and
+       nothing after the balance can repair a spur.
+     - medium
+     - The spur report gives the routed slew at every clone (worst 0.598
+       ns at ss in run 59, on spur_fe0_2), and sign-off checks the 0.75 ns
+       limit.
+     - spur report; sign-off electrical
+   * - T6
+     - The balance sets its top and target over all 300 loads of the spur
+       nets, while the limit counts the 165 regional clones.
+     - medium
+     - None. The local gates' clones hang on the same spurs and feed trees
+       that the tree balance must reach, so they stay in. The spur report
+       gives the regional spread apart.
+     - spur report; tap report
+   * - T7
+     - A trim stands within the spur reach (150 um) of its spur buffer, so
+       its stub adds wire that the step table leaves out.
+     - low
+     - None. The round measures the routed result and the second round
+       corrects it.
+     - balance log
+   * - T8
+     - A size edit between a clkbuf_1 trim and a clkinv trim cannot be
+       made (their output pins differ), and the trial is dropped with an
+       ODB-0046 warning (21 in run 59's log).
+     - low
+     - None. The trial sees no change and is never kept.
+     - balance log
+   * - T9
+     - A trim is the first cell in this layout with an unconnected output.
+       LVS, the structure check and both equivalence proofs had not read
+       such a cell.
+     - medium
+     - Run on the layout with trims.
+     - sign-off lvs, structure and equiv; layout equivalence proof
+   * - T10
+     - The ECO's fallback legalization frees every cell, and trims are
+       placed, not fixed, so a trim can move after the balance and its spur
+       net be routed again.
+     - low
+     - The trims' places in the final layout are compared with the
+       balance's.
+     - run record
+   * - T11
+     - The enables into clones whose clock moves later lose hold margin.
+     - low
+     - None. The worst GATE hold at ss keeps about 2 ns, and the hold
+       requirement at ff does not grow with the clock slew.
+     - ECO hold at ff in both modes; sign-off
+   * - T12
+     - In shift, clk_scan passes the same spurs and trims, but the balance
+       times func alone.
+     - low
+     - None. The ECO repairs hold in shift at ff, and sign-off times shift.
+     - ECO judge; sign-off
+   * - T13
+     - No report said which spur took which trim, and the spur report
+       called every load that is not a clone a trim.
+     - low
+     - The spur report lists each spur's trims and its other loads apart.
+     - spur report
+   * - T14
+     - The settings cited a run record that did not exist yet, and the
+       specification still described the spur buffers of release 1.3.
+     - low
+     - runs/r22 and the specification's clock section describe the trims.
+     - this document set

@@ -7,9 +7,11 @@ serializers on its north edge, with the register ring entering and leaving on
 its west edge. Its logic runs on a regionally gated clk_core trunk, with a
 register ring on clk_ring and a scan mode on clk_scan.
 
-Its measured figures are those of run 57, the layout of release 1.3 (flow
-of commit 0bf6888, released as commit 31b5b7d, RTL of commit 9dd5b77), and
-of its sign-off; sections that name run 20 describe an earlier layout whose
+Its measured figures are those of run 59, the layout of release 1.4 (RTL
+of commit 9dd5b77), and of its sign-off; run 59 keeps run 57's floorplan,
+placement, clock stage and route and balances the clock again with trim
+loads on the spurs. Sections that name run 57 describe that layout as far
+as its route, and sections that name run 20 an earlier layout whose
 power grid run 57 keeps. They stand in the tables of Figures and open items
 at the end, each beside the run that gave it. Release 1.2 (run 46, commit
 79688b5) has a core 200 um wider, pins at other places and a trunk of
@@ -409,10 +411,8 @@ and the bank power of 5 mW each that the IR analysis takes.
 Figures and open items
 ----------------------
 
-These are the figures of run 57 (flow of commit 0bf6888, RTL of commit
-9dd5b77), built from a clean checkout, and of its sign-off with
-``--record``; run 58, the release run of commit 31b5b7d, repeats it
-(runs/r21_release_1_3.rst).
+These are the figures of run 59 (RTL of commit 9dd5b77) and of its
+sign-off with ``--record`` (runs/r22_release_1_4.rst).
 
 Layout and power:
 
@@ -423,13 +423,13 @@ die area                                 6.020 mm2 (limit 6.36 mm2)             
 core area                                5.890 mm2                              floorplan
 starting utilization                     53.0% (planned 54% within 2 points)    floorplan of run 57
 utilization after placement              59.1%                                  floorplan check, run 57
-synthesized cells                        81,345                                 sign-off of run 57
-cell area after the tree and the ECO     1.251 mm2                              sign-off of run 57
-power, bench workload                    276.4 mW (estimate for the banks)      sign-off of run 57
-static IR drop                           0.08%, at 5 mW for each bank           sign-off of run 57
+synthesized cells                        81,345                                 sign-off of run 59
+cell area after the tree and the ECO     1.252 mm2                              sign-off of run 59
+power, bench workload                    277.2 mW (estimate for the banks)      sign-off of run 59
+static IR drop                           0.08%, at 5 mW for each bank           sign-off of run 59
                                          (estimate)
-router DRC violations                    0                                      run 57
-sign-off DRC and LVS                     no violation                           sign-off of run 57
+router DRC violations                    0                                      run 59
+sign-off DRC and LVS                     no violation                           sign-off of run 59
 =======================================  =====================================  ======================
 
 Timing on the extracted layout:
@@ -437,10 +437,10 @@ Timing on the extracted layout:
 =======================================  =====================================  ======================
 Figure                                   Value                                  Run
 =======================================  =====================================  ======================
-setup slack, worst                       +0.072 ns                              sign-off of run 57
-hold slack, worst                        +0.047 ns                              sign-off of run 57
-hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 57
-port skew, clock slew                    met in both modes                      sign-off of run 57
+setup slack, worst                       +0.064 ns                              sign-off of run 59
+hold slack, worst                        +0.063 ns                              sign-off of run 59
+hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 59
+port skew, clock slew                    met in both modes                      sign-off of run 59
 =======================================  =====================================  ======================
 
 Clock, from our clock report on the routed layout with each corner's
@@ -449,20 +449,21 @@ extraction, with the 5% derates:
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   Limit       ss          tt          ff
 =======================================  ==========  ==========  ==========  ==========
-clk_core insertion                       4.5 ns      4.243 ns    2.372 ns    1.609 ns
-clk_core skew                            0.6 ns      0.264 ns    0.228 ns    0.215 ns
-spread at the regional gate clones       0.2 ns      0.206 ns    0.173 ns    0.156 ns
+clk_core insertion                       4.5 ns      4.302 ns    2.386 ns    1.610 ns
+clk_core skew                            0.6 ns      0.297 ns    0.238 ns    0.217 ns
+spread at the regional gate clones       0.2 ns      0.127 ns    0.164 ns    0.152 ns
 =======================================  ==========  ==========  ==========  ==========
 
-All three rows are from run 57. The stage budget of the latest path is given
-in the specification (section Insertion budget). The insertion is 0.42 ns
-less at ss than release 1.2's (0.18 at tt, 0.08 at ff), so a chip tree
-balanced to release 1.2's latencies must be balanced again: the port budgets
-count from the block's mean register arrival, which moves by about as much.
+All three rows are from run 59. The stage budget of the latest path is given
+in the specification (section Insertion budget). The insertion is 0.06 ns
+more at ss than release 1.3's (0.01 at tt, none at ff) and 0.36 ns less than
+release 1.2's, so a chip tree balanced to release 1.2's latencies must be
+balanced again: the port budgets count from the block's mean register
+arrival, which moves by about as much.
 
-What is open, each with its figure:
-
-- The spread at the gate clones of 0.206 ns at ss against 0.2 ns (run 57);
-  tt and ff meet it. The hand-off's trunk tap report fails at ss for that
-  spread.
+No target of the block is open. The hand-off's trunk tap report passes at
+ss, tt and ff. The clock nets carry 38 trim loads, clock inverters whose
+outputs are left open (``clock_balance_trim_*``). They must stay as they
+are in any later edit of the block, because the gate clone spread rests
+on them.
 

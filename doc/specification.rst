@@ -246,16 +246,25 @@ brought to one arrival by delay cells at the tap, in front of each spur
 buffer, and by the size of the cell next to the spur buffer, so that every
 clone sees the same clock arrival. An early spur may take a clkbuf_8 as its
 spur buffer, a step finer than a delay cell; the latest spurs keep their
-clkbuf_16. Below the clones, each tree is delayed by
+clkbuf_16. The finest steps are trim loads: the input of a clkbuf_1 or of a
+clkinv_1 to clkinv_16 hung on the spur net with its output left open. Each
+adds 2 to 38 fF, which delays the spur by about 1 ps per fF behind a
+clkbuf_16 and 1.8 ps per fF behind a clkbuf_8 at ss. The narrower spur
+buffers (clkbuf_4, clkbuf_2) are not used, because on the long early spurs
+they would give 0.75 to 1.8 ns of slew at ss. Below the clones, each tree is delayed by
 delay cells right below its clone up to the 90th percentile of the trees'
 latest sinks, and early leaf cells by small delay cells in front of them.
 The trunk, tap, spur and pad nets take a routing rule of double width and
 spacing on met3 and met4. After detailed routing, on the extraction at ss,
 the spurs are balanced by their delay cells, the last cells of the centre and
 branch pad chains are trimmed against the front-end taps, the spurs are
-balanced again, then the trees by the cells below their clones, and last the
-leaves. Each step prefers resizing or removing the clock stage's cells to
-adding new ones.
+balanced again, the spurs still more than 0.1 ns before the top take trim
+loads in two rounds that change nothing else, then the trees are balanced by
+the cells below their clones, and last the leaves. Each step prefers
+resizing or removing the clock stage's cells to adding new ones. A trim load
+is marked dont_touch like every cell of the balance, so that the repair
+leaves it in place, and it appears in the netlist with its output pin
+unconnected.
 
 Regional gates
 ~~~~~~~~~~~~~~
@@ -289,34 +298,34 @@ The budget below is the stage budget of the worst-insertion path at ss, with
 the 5% late derate of the constraints in every stage, as our clock report
 measures insertion. The trunk stages are planned from the ss Liberty and
 wire figures fitted to the routed trunk by ``scripts/trunk_budget.py``. The
-right-hand column is the latest sink of run 57 (runs/), from the routed
+right-hand column is the latest sink of run 59 (runs/), from the routed
 layout with its extraction at ss, which reaches its tap through the west
-branch and an fe1 tap driver.
+branch and the west tap driver, whose spur carries three pad cells.
 
-=================================  ===============  =====================
-Stage at ss, 1.60 V, 100 C         Budget           As built (run 57)
-=================================  ===============  =====================
+=================================  ===============  ========================
+Stage at ss, 1.60 V, 100 C         Budget           As built (run 59)
+=================================  ===============  ========================
 clock port, buffer and root mux    0.6 ns           0.58 ns
 trunk north (clkbuf_16)            0.56 ns          0.51 ns
 trunk branch (clkinv_16)           0.75 ns          0.66 ns
-tap driver and run (clkinv_16)     0.54 ns          0.52 ns
-spur, with its delay cells         0.6 ns           0.73 ns (one cell)
-gate clone                         0.4 ns           0.38 ns
-cells below the clone              0.15 ns          0.24 ns
-root and leaf cells                0.7 ns           0.62 ns
-insertion (limit 4.5 ns)           4.3 ns           4.24 ns
-skew (limit 0.6 ns)                                 0.26 ns
-spread at the gate clones (0.2)                     0.21 ns
-=================================  ===============  =====================
+tap driver and run (clkinv_16)     0.54 ns          0.27 ns (west tap)
+spur, with its delay cells         0.6 ns           0.96 ns (three cells)
+gate clone                         0.4 ns           0.33 ns
+cells below the clone              0.15 ns          0.43 ns
+root and leaf cells                0.7 ns           0.56 ns
+insertion (limit 4.5 ns)           4.3 ns           4.30 ns
+skew (limit 0.6 ns)                                 0.30 ns
+spread at the gate clones (0.2)                     0.13 ns
+=================================  ===============  ========================
 
-At tt the same layout gives 2.37 ns of insertion, 0.23 ns of skew and
-0.17 ns of spread, and at ff 1.61, 0.22 and 0.16 ns. The spread misses at
-ss only. The branch and tap driver stages together take 1.18 ns where
-release 1.2's clkbuf_16 stages took 1.55 ns (run 46). The latest sinks now
-sit below clones whose spurs and trees carry delay cells, so the balance,
-not the trunk, sets the top. The earliest regional clones sit behind spurs
-that are up to 0.2 ns early but have no delay cell to resize, and the
-smallest delay cell adds 0.22 ns, which would pass the top.
+At tt the same layout gives 2.39 ns of insertion, 0.24 ns of skew and
+0.16 ns of spread, and at ff 1.61, 0.22 and 0.15 ns. The branch and tap
+driver stages of the front-end taps take 1.18 ns where release 1.2's
+clkbuf_16 stages took 1.55 ns (run 46). The latest sinks sit below clones
+whose spurs and trees carry delay cells, so the balance, not the trunk, sets
+the top. The early spurs that have no delay cell to resize are brought up
+by 38 trim loads on 18 spurs (run 59), and the earliest regional clone now
+stands 0.13 ns before the latest at ss.
 
 The enable of a gate is launched at the leaf clock, about 4.2 ns, and checked
 at the clones' clock pins, about 2.9 ns, one period later. It keeps about

@@ -112,4 +112,11 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 57   0bf6888   final        +0.072     0         +0.047 ff            0      ins. 4.243, spread 0.206
 57   0bf6888   sign-off     +0.072     0         +0.047               0      --record, SIGNOFF PASS
 58   31b5b7d   release      +0.072     0         +0.047               0      clean checkout, SIGNOFF PASS
+59   (trial)   balance                                                0      narrowed spurs and trims in
+                                                                             every round, spread 0.253,
+                                                                             rejected
+59   (flow)    balance      -0.461     -4.04     +0.030               0      38 trim loads, spread 0.116
+59   (flow)    ECO                                                           start -0.461, 3 rounds kept
+59   (flow)    final        +0.065     0         +0.062 ff            0      ins. 4.302, spread 0.127
+59   (flow)    sign-off     +0.064     0         +0.063               0      --record, SIGNOFF PASS
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
