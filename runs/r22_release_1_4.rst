@@ -19,8 +19,10 @@ The spread before
 -----------------
 
 ``scripts/spur_report.tcl`` lists every spur with its cells, its load and
-length, and each clone's arrival and slew. On run 57's final layout at ss
-the spurs that held the floor and the top were:
+length, and each clone's arrival and slew. Its tables of run 57's and run
+59's final layouts at ss, every clone grouped by spur, are
+runs/r22_spurs_run57_ss.txt and runs/r22_spurs_run59_ss.txt. On run 57's
+layout the spurs that held the floor and the top were:
 
 ================  =========  =====  ==========  ==============  ==========
 Spur              Driver     um     Load (pF)   Clones (ns)     Slew (ns)
@@ -42,7 +44,9 @@ Steps from the Liberty
 ----------------------
 
 ``scripts/spur_steps.py`` reads the ss Liberty at each early spur's measured
-load and input slew, with the spur lumped at its driver:
+load and input slew, with the spur lumped at its driver. Its table for every
+spur more than 0.17 ns early on run 57's layout is
+runs/r22_spur_steps_run57.txt, in short:
 
 ================  ===========  ===========  ===========  ==============  ==============
 Spur              to clkbuf_8  to clkbuf_4  to clkbuf_2  +clkinv_4       +clkinv_16
