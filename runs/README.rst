@@ -119,4 +119,5 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 59   (flow)    ECO                                                           start -0.461, 3 rounds kept
 59   (flow)    final        +0.065     0         +0.062 ff            0      ins. 4.302, spread 0.127
 59   (flow)    sign-off     +0.064     0         +0.063               0      --record, SIGNOFF PASS
+60   7993e4b   release      +0.064     0         +0.063               0      clean checkout, SIGNOFF PASS
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

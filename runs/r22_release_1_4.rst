@@ -184,6 +184,41 @@ clones' clock pins, where our spur report gives up to 0.601 ns at ss (limit
 0.75 ns, run 57: 0.563 ns, both on spur_fe2_5, which has no trim).
 
 
+Run 60, the release run of commit 7993e4b (``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder),
+excerpt::
+
+  PASS  equiv        6 of 6 items passed, 314 s
+  PASS  electrical   19 of 19 items passed, 551 s
+  PASS  slack        48 of 48 items passed, 557 s
+  PASS  lvs          10 of 10 items passed, 1310 s
+  PASS  drc          3 of 3 items passed, 2065 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS cordelia_tcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  make signoff: 7 of 7 parts passed, 0 failed
+
+Run 60's balance log, final DEF and netlist are byte for byte run 59's. Its
+own parts are the clock report (spread 0.127, 0.164 and 0.152 ns at ss, tt
+and ff), the gated share, the scan shift, the four-state reset run, the
+reset report and the hand-off with its tap report at every corner, and all
+pass.
+
+Polarity bad cases
+------------------
+
+The clock report's bad layout now also inverts one gate clone
+(u_gate_fe1.u_cell_clone_1) and the root mux's test input, and the tap
+report has a polarity verdict of its own (design review, N2). On the bad
+layout::
+
+  FAIL polarity ss_100C_1v60: 81 sinks, 1 gate clones and 1 test inputs behind an odd number of inverters, 80 of the sinks below an inverted gate clone
+  FAIL polarity ss_100C_1v60: 1 gate clones and 1 test inputs behind an odd number of inverters
+
+The first line is the clock report's, the second the tap report's. Both
+reports name the inverted clone and test input. Run against the previous
+report scripts, the two bad targets failed, since those scripts did not
+count the clone and the test input apart.
+
 What stays open
 ---------------
 
@@ -191,7 +226,7 @@ What stays open
   rounds against the aim of two.
 - The clock stage's clock-net overflow, 248 tracks, against none (run 57's
   clock stage, unchanged).
-- Sign-off's record and release cannot share a run, so the release run
-  compares with a record written by run 59.
+- Sign-off's record and release cannot share a run, so run 60 compares
+  with the record written by run 59.
 - A size edit between a clkbuf_1 trim and a clkinv trim cannot be made, and
   its trials leave ODB-0046 warnings in the balance log (design review, T8).
