@@ -11,7 +11,10 @@ clock cell hung on a spur net with its output left open.
 Run 59 is the clock balance on run 57's routed layout with the trim rounds,
 carried through the ECO and the final stage. Its stages up to the route are
 run 57's, copied with their checksums, so the make rerun started at the
-balance (``flow/balance_settings.tcl`` feeds the balance alone). Its own
+balance (``flow/balance_settings.tcl`` feeds the balance alone). The
+checksum files name the synthesized netlist by its absolute path, which was
+changed to the new checkout's by hand; no input of those stages changed
+since run 57, and run 60 rebuilt them from nothing to the same route. Its own
 checks and a sign-off with ``--record`` ran on that build. Run 60 is the
 release run from a clean checkout with an empty build folder.
 
