@@ -206,6 +206,11 @@ and ff), the gated share, the scan shift, the four-state reset run, the
 reset report and the hand-off with its tap report at every corner, and all
 pass.
 
+Local ``.ci/run`` on a clean clone of commit 77438be, whose flow and checks
+are those of the release commit, with an empty build folder and an empty
+HOME: 24 passed, 0 open and listed, 0 failed. The clock report is now a
+plain pass there.
+
 Polarity bad cases
 ------------------
 
