@@ -22,14 +22,20 @@ module tcc_crossing_timer (
   wire [31:0]  valid_wide = {8'd0, link_valid};
   wire [127:0] tag_wide = {32'd0, link_tag};
 
+  // The link number is registered beside its word, so that a lock takes the
+  // link whose word completed it.
   reg       watched_valid;
+  reg [4:0] watched_link;
   reg [3:0] watched_tag;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       watched_valid <= 1'b0;
-    else
+      watched_link <= 5'd0;
+    end else begin
       watched_valid <= valid_wide[ref_link];
+      watched_link <= ref_link;
+    end
   end
 
   always @(posedge clk) begin
@@ -78,7 +84,7 @@ module tcc_crossing_timer (
     end else begin
       locked <= next_locked;
       if (lock_now) begin
-        locked_ref <= ref_link;
+        locked_ref <= watched_link;
         missing_row <= 2'd0;
       end else if (ref_missing) begin
         missing_row <= missing_row + 2'd1;

@@ -32,13 +32,18 @@ module tcc_link_capture (
   end
 
   // WINDOW CHECK
+  // Each entry holds one crossing's word with its tag. Entries keep no order:
+  // the tags of valid entries differ and lie in the open window, so at most
+  // the near and the far crossing wait here, and a word of the far crossing
+  // may stand before the word of the near one.
   reg        entry0_valid;
   reg        entry1_valid;
   reg [3:0]  entry0_tag;
   reg [3:0]  entry1_tag;
   reg [27:0] entry0_code;
   reg [27:0] entry1_code;
-  reg        head_due;
+  reg        entry0_due;
+  reg        entry1_due;
 
   wire [3:0] far_tag = window_tag + 4'd1;
   wire in_window = (in_tag == window_tag) | (in_tag == far_tag);
@@ -49,38 +54,42 @@ module tcc_link_capture (
   assign link_error = judged & ~accept;
 
   // FIFO UPDATE
-  wire leave = pop_strobe & head_due;
+  // At a pop the entry of the crossing that leaves is dropped, whichever it
+  // is, and an accepted word takes a free entry.
   wire flush = link_mask | ~locked;
 
-  wire        kept0_valid = leave ? entry1_valid : entry0_valid;
-  wire [3:0]  kept0_tag = leave ? entry1_tag : entry0_tag;
-  wire [27:0] kept0_code = leave ? entry1_code : entry0_code;
-  wire        kept1_valid = entry1_valid & ~leave;
+  wire kept0_valid = entry0_valid & ~(pop_strobe & entry0_due);
+  wire kept1_valid = entry1_valid & ~(pop_strobe & entry1_due);
 
   wire write0 = accept & ~kept0_valid;
-  wire write1 = accept & kept0_valid;
+  wire write1 = accept & kept0_valid & ~kept1_valid;
 
-  wire       next0_valid = ~flush & (kept0_valid | accept);
+  wire       next0_valid = ~flush & (kept0_valid | write0);
   wire       next1_valid = ~flush & (kept1_valid | write1);
-  wire [3:0] next0_tag = write0 ? in_tag : kept0_tag;
+  wire [3:0] next0_tag = write0 ? in_tag : entry0_tag;
+  wire [3:0] next1_tag = write1 ? in_tag : entry1_tag;
 
-  // The head is compared with this cycle's window tag, which names the crossing
-  // of the next pop as seen from the following cycle.
+  // Each entry is compared with this cycle's window tag, which names the
+  // crossing of the next pop as seen from the following cycle.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry0_valid <= 1'b0;
       entry1_valid <= 1'b0;
-      head_due <= 1'b0;
+      entry0_due <= 1'b0;
+      entry1_due <= 1'b0;
     end else begin
       entry0_valid <= next0_valid;
       entry1_valid <= next1_valid;
-      head_due <= next0_valid & (next0_tag == window_tag);
+      entry0_due <= next0_valid & (next0_tag == window_tag);
+      entry1_due <= next1_valid & (next1_tag == window_tag);
     end
   end
 
   always @(posedge clk) begin
-    entry0_tag <= next0_tag;
-    entry0_code <= write0 ? in_code : kept0_code;
+    if (write0) begin
+      entry0_tag <= in_tag;
+      entry0_code <= in_code;
+    end
     if (write1) begin
       entry1_tag <= in_tag;
       entry1_code <= in_code;
@@ -88,8 +97,8 @@ module tcc_link_capture (
   end
 
   // OUTPUTS
-  assign present = head_due;
-  assign head_code = entry0_code & {28{head_due}};
+  assign present = entry0_due | entry1_due;
+  assign head_code = (entry0_code & {28{entry0_due}}) | (entry1_code & {28{entry1_due}});
   assign busy = entry0_valid | entry1_valid;
 
 endmodule
