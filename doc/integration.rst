@@ -352,7 +352,8 @@ fe3    18 to 23     MASK_HI [7:2] (0x00FC)                0x64 to 0x6F
 
 The reset value of both mask registers is 0, so after every core reset all
 four groups run until the masks are written. A new mask holds from the third
-release after the write. A fully masked group releases nothing, its cells
+release after the write at the latest, and from the first release that uses
+it. A fully masked group releases nothing, its cells
 count as code 0 and its clock stays off.
 
 A threshold write to a stopped group opens its clock for the write, and a

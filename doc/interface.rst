@@ -81,7 +81,12 @@ at its input register, whether or not that link is masked. It locks at the
 edge that samples the fourth of four valid words from link ``r`` that come
 exactly three cycles apart, each with a tag one above the one before, modulo
 16. Any other pattern (a gap, a word one or two cycles after the previous,
-a tag out of order) restarts the count at the word that broke it.
+a tag out of order) restarts the count at the word that broke it. A
+``REF_LINK`` write during a search applies from the word sampled at edge
+``A + 1`` (see Ring), and words already counted still count. The lock and
+the missing count take the link whose word completed the lock. Words sampled
+at the lock edge are discarded without error, and the windows apply from the
+next edge.
 
 Once locked, let ``R(n)`` be the edge at which link ``r``'s word with tag ``n``
 is due: the lock edge for the fourth word's tag ``m``, and every third edge
@@ -93,7 +98,8 @@ only at lock.
   never released.
 * A word of link k with tag ``n`` belongs to crossing ``n`` if it is sampled at
   an edge from ``R(n) + D - 5`` to ``R(n) + D``, the link is unmasked, and it
-  is the first word of that link with tag ``n`` in this window.
+  is the first word of that link with tag ``n`` in this window that is
+  sampled while the link is unmasked.
 * Any other valid word on an unmasked link is discarded, and sets the link's
   bit in ``LINK_ERR``: a tag that is too old (late) or too new (early or
   corrupted), and a second word with one tag.
@@ -105,12 +111,16 @@ only at lock.
 * Relock. The timer unlocks when ``CONTROL.relock`` is written with 1, and when
   link ``r`` is missing at four releases in a row. Crossings already released
   complete normally. While unlocked, words are discarded without error.
+  ``CONTROL.relock`` unlocks the timer at edge ``A + 1``, and words of link
+  ``r`` sampled from that edge on count toward the new lock.
 
 A mask written over the ring takes effect at a release that follows the
 register write in clk_core. The releases within two crossings of that write
 may use the old or the new mask of each link whose bit changed; from the third
-release on the new mask holds. A link that becomes unmasked can be reported
-missing once, because its words were discarded while it was masked.
+release on the new mask holds. Once a release has used the new value, every
+later one does. A link that becomes unmasked can be reported missing at each
+release whose word it sent before the write acted, at most three, because
+those words were discarded while it was masked.
 
 A group whose six links are all masked releases nothing, and its clock stays
 off. Its cells count as code 0.
@@ -268,6 +278,10 @@ Bit    Status
 =====  ============================================================
 
 A read that fails or has a bad address forwards bytes 3 and 4 unchanged.
+An access is performed at clk_core edge ``A``, the fourth clk_core edge after
+the clk_ring edge that follows byte 4 (one edge later when the synchronizer
+resolves late). A written register other than a threshold acts from edge
+``A``.
 One access is in flight at a time. The round trip from byte 4 to the reply is
 at most 5 clk_ring cycles at the stated clock frequencies, so packets
 addressed to this module may follow each other with no gap. A reply that has
@@ -298,7 +312,7 @@ Address    Name              Type  Reset     Fields
 0x0A       OCC_LIM2          RW    8         ``[5:0]`` record cap above OCC_T2
 0x0B       LINK_ERR_LO       W1C   0         ``[15:0]`` error seen on links 0 to 15
 0x0C       LINK_ERR_HI       W1C   0         ``[7:0]`` error seen on links 16 to 23
-0x0D       OCCUPANCY         RO    0         ``[11:0]`` words in the buffer
+0x0D       OCCUPANCY         RO    0         ``[11:0]`` buffer occupancy in words
 0x40+k     THRESH_k          RW    0         ``[6:0]`` threshold of cell 2k, ``[14:8]`` of
                                              cell 2k + 1, for k = 0 to 47
 =========  ================  ====  ========  ==========================================
@@ -314,17 +328,22 @@ Where requests meet
 -------------------
 
 * A ``LINK_ERR`` bit set by the link logic in the same clk_core cycle as a
-  write of 1 to clear it stays set.
+  write of 1 to clear it stays set. A discarded word sets its ``LINK_ERR``
+  bit at the second clk_core edge after the edge that samples it, and a
+  missing link at the edge after the release edge.
 * A threshold write to a group whose clock is off turns the group's clock on
   first. The write is performed and reads back, and the group's clock goes
   off again. A threshold read turns every stopped group's clock on for one
   cycle in the same way, so a pair reads back whatever the masks are.
 * A threshold write takes effect at the next release that follows it in
   clk_core; a release within two crossings of the write may use the old value.
+  Once a release has used the new value, every later one does.
 * ``OCC_T1``, ``OCC_LIM1``, ``OCC_T2`` and ``OCC_LIM2`` written while crossings
   are packed: a crossing packed within two crossings of the write may use the
-  old values.
-* ``OCCUPANCY`` is a snapshot taken in clk_core when the read is performed.
+  old values. Once a packing has used the new value, every later one does.
+* ``OCCUPANCY`` is reloaded every three cycles, at edge ``R(n) + D + 9``, with
+  the occupancy that crossing ``n + 1`` sees (Buffer accounting). A read
+  returns the value held before edge ``A``.
 * A buffer word is never read in the cycle that writes it; the buffer
   accounting above decides which slot reads each word.
 
@@ -339,8 +358,8 @@ rst_core_n resets all clk_core logic: registers to the values above, the
 crossing timer (unlocked), the buffer (empty), the frame output (frame_strobe
 0, frame_data 0) and the core half of the ring bridge. While it is low, link
 words are ignored, frame_strobe is 0, and an access addressed to this module
-over the ring reports failed. Link words are taken from the third clk_core
-edge after rst_core_n rises.
+over the ring reports failed (0x02), whatever its address. Link words are
+taken from the third clk_core edge after rst_core_n rises.
 
 rst_ring_n resets the ring logic: the 8-byte delay line (ring_out_strobe 0,
 ring_out_data 0), packet framing and the ring half of the bridge. While it is
@@ -365,7 +384,8 @@ Test
 ----
 
 With test_mode at 1, clk_scan clocks the clk_core and clk_ring logic, and both
-reset synchronizers pass their reset ports straight through. test_mode changes
-only while clk_core, clk_ring and clk_scan are stopped low. scan_en selects the
+reset synchronizers pass their reset ports straight through, so link words
+are taken from the first clk_scan edge after rst_core_n rises. test_mode
+changes only while clk_core, clk_ring and clk_scan are stopped low. scan_en selects the
 scan path and opens every clock gate; it does not select clocks, so a capture
 cycle (scan_en 0) runs on clk_scan like the shift.

@@ -144,14 +144,15 @@ the addressed pair alone. A threshold write wakes only its own group and is
 done at ``A + 2``.
 
 The reply deadline keeps a wide margin. The request toggle leaves the ring
-half at the first clk_ring edge after byte 4, and edge ``A`` follows it by at
-most four clk_core periods. The acknowledge toggle of a threshold read
-therefore comes at most ``8 x 8.32 = 67`` ns after that clk_ring edge and is
-sampled at the next one, 33 ns later. After the ring half's three-flop
+half at the first clk_ring edge after byte 4, and edge ``A`` is the fourth
+clk_core edge after it, or the fifth when the synchronizer resolves late, so
+at most five clk_core periods later. The acknowledge toggle of a threshold
+read therefore comes at most ``9 x 8.32 = 75`` ns after that clk_ring edge and
+is sampled at the next one, 25 ns later. After the ring half's three-flop
 synchronizer the reply is ready at the fifth clk_ring edge after byte 4, which
 keeps the round trip of at most five clk_ring cycles given in the interface
 document. The merge at the sixth edge would still take the reply if the
-toggle came up to ``200 - 67 = 133`` ns later.
+toggle came up to ``200 - 75 = 125`` ns later.
 
 Sizes
 ~~~~~
