@@ -62,13 +62,17 @@ Units
 ~~~~~
 
 - ``tcc_link_capture`` (24 instances): the link's input register and a
-  two-deep FIFO of tagged words. A word enters the FIFO only inside its
-  six-edge window (two crossings, the FIFO's depth), so the FIFO holds at most
-  the next two crossings and can neither block nor overflow. Masked links and
-  an unlocked timer keep the FIFO empty.
+  two-entry FIFO of tagged words. A word enters only inside its six-edge
+  window and only if no entry holds its tag, so the entries hold at most the
+  next two crossings, in either order, since a word of the far crossing can
+  come first. Each entry is compared with the tag of the next pop, and a pop
+  takes the due entry, whichever it is. No word stays once its crossing has
+  left, so the FIFO can neither block nor overflow. Masked links and an
+  unlocked timer keep it empty.
 - ``tcc_crossing_timer``: the lock search on the reference link, the crossing
   tag and phase, the release strobe at ``R(n) + D + 2`` and the frame slot
-  strobes.
+  strobes. The number of the reference link is registered beside the watched
+  word, so that a lock takes the link whose word completed it.
 - ``tcc_group`` (4 instances): six link captures, the group's 24 threshold
   registers with a read register for one pair, the comparisons, the in-group
   survivor ranks and the partial module sum. All 24 cells are compared at
