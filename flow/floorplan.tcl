@@ -35,8 +35,8 @@ foreach inst $banks {
 }
 
 # ROWS AND TAPS
-# The halo takes the whole 60 um beside each bank out of the rows, so that no
-# short row piece is left beside a macro, where taps cannot reach.
+# The halo takes the whole bank spacing beside each bank out of the rows, so
+# that no short row piece is left beside a macro, where taps cannot reach.
 cut_rows -halo_width_x $MACRO_HALO_X -halo_width_y $MACRO_HALO_Y -row_min_width $ROW_MIN_WIDTH
 tapcell -tapcell_master $TAP_CELL_NAME -distance $TAP_DISTANCE
 

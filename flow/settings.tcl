@@ -299,7 +299,7 @@ set CTS_MAX_SKEW 0.3
 set TREE_CELL sky130_fd_sc_hd__clkbuf_16
 # Leaves of 32 sinks gave 0.155 to 0.18 ns of clock pin slew at tt, over
 # the 150 ps limit, and a single leaf over sinks a wing apart gave 0.37 ns, so
-# a leaf takes 20 sinks within 150 um.
+# a leaf takes at most 16 sinks within 150 um.
 set TREE_LEAF_FANOUT 16
 set TREE_LEAF_SPAN 150
 # A root cell drives its leaf cells from beside its gate. Six leaf inputs
