@@ -119,7 +119,7 @@ module tcc_tb;
   always @(rst_ring_n) model.note_ring_reset(rst_ring_n);
 
   // LINK TRAFFIC
-  localparam int NORMAL = 0, DEAD = 1, WRONG = 2, NEWTAG = 3, DUP = 4, FAULTY = 5, SCRIPT = 6;
+  localparam int NORMAL = 0, DEAD = 1, WRONG = 2, NEWTAG = 3, DUP = 4, FAULTY = 5, SCRIPT = 6, EXTRA = 7, SWAP = 8;
   localparam int P_ZERO = 0, P_SUB = 1, P_RAND = 2, P_FULL = 3, P_ALT = 4, P_MAX = 5, P_VAR = 6;
 
   logic [31:0] link_data[24];
@@ -133,6 +133,7 @@ module tcc_tb;
   int          link_mode[24];
   int          link_offset[24];
   int          link_profile[24];
+  int          event_at[24];            // crossing of an EXTRA or SWAP link
   int          threshold_level = 0;
   int          survive_percent = 10;
   int          script_edge[$];
@@ -297,7 +298,7 @@ module tcc_tb;
           if (n >= link_first[k] && n < link_last[k] && !(n >= gap_from[k] && n < gap_to[k])) begin
             int tag = (traffic_tag0 + n) & 15;
             if (ph == 0) begin
-              v = 1;
+              v = !(link_mode[k] == SWAP && n == event_at[k] + 1);
               case (link_mode[k])
                 WRONG: tag = $urandom % 16;
                 NEWTAG: tag = newer_tag(traffic_tag0 + n);
@@ -311,6 +312,10 @@ module tcc_tb;
             end else if (ph == 1 && link_mode[k] == DUP) begin
               v = 1;
               w = make_word(k, n, tag);
+            end else if (ph == 1 && (link_mode[k] == EXTRA || link_mode[k] == SWAP) && n + 1 == event_at[k]) begin
+              // two edges before the word of event_at, a word tagged for the crossing after it
+              v = 1;
+              w = make_word(k, n + 2, (tag + 2) & 15);
             end
           end
         end
@@ -1079,6 +1084,53 @@ module tcc_tb;
     repeat (20) @(negedge clk_ring);
   endtask
 
+  // LINK ORDER
+  task automatic run_link_order();
+    write_all_thresholds(20);
+    for (int d = 0; d < 4; d++) begin
+      traffic_on = 0;
+      crossings(8);
+      configure_lock(0, d);
+      links_all(NORMAL, P_RAND);
+      survive_percent = 5;
+      for (int k = 1; k < 24; k++) link_offset[k] = d;
+      link_offset[0] = 0;
+      start_schedule(12);
+      wait_lock(200);
+      crossings(4);
+
+      // clear the errors of the last unlock
+      burst.delete();
+      queue_access(0, 1, 8'h0B, 16'hFFFF);
+      queue_access(0, 1, 8'h0C, 16'h00FF);
+      ring_burst(0);
+
+      // one link sends an early word of the next crossing, another swaps two words
+      for (int round = 0; round < 3; round++) begin
+        int extra = rand_range(1, 23);
+        int swap = 1 + (extra + rand_range(0, 21)) % 23;
+        link_mode[extra] = EXTRA;
+        link_mode[swap] = SWAP;
+        event_at[extra] = crossing_now() + 4 + rand_range(0, 2);
+        event_at[swap] = crossing_now() + 4 + rand_range(0, 2);
+        crossings(24);
+        link_mode[extra] = NORMAL;
+        link_mode[swap] = NORMAL;
+        $display("link_order: D = %0d, extra word on link %0d at crossing %0d, swap on link %0d at crossing %0d, %0d mismatches so far",
+                 d, extra, event_at[extra], swap, event_at[swap], model.errors);
+      end
+
+      // only the links with an extra word have a second word with one tag
+      burst.delete();
+      queue_access(0, 0, 8'h0B, 0);
+      queue_access(0, 0, 8'h0C, 0);
+      ring_burst(0);
+      $display("link_order: D = %0d, LINK_ERR %06h", d, (burst[1].data << 16) | burst[0].data);
+    end
+    traffic_on = 0;
+    crossings(10);
+  endtask
+
   // WATCHDOG AND RESULT
   initial begin
     int limit_us = 2500;
@@ -1094,6 +1146,7 @@ module tcc_tb;
     int unknown = 0;
     for (int k = 0; k < 24; k++) begin
       link_data[k] = 0; link_mode[k] = NORMAL; link_offset[k] = 0; link_profile[k] = P_ZERO; link_first[k] = 0; link_last[k] = 1 << 30;
+      event_at[k] = -10;
     end
     #0.002;
     void'($urandom(seed * 7919 + test_name.len()));
@@ -1110,6 +1163,7 @@ module tcc_tb;
       "masks":    run_masks();
       "trunc":    run_trunc();
       "ring":     run_ring();
+      "link_order": run_link_order();
       default: unknown = 1;
     endcase
     if (unknown) begin
