@@ -133,6 +133,7 @@ package tcc_model_pkg;
     int thresh_unc_from = -1, thresh_unc_to = -1;
     int occ_unc_from = -1, occ_unc_to = -1;
     int lockcfg_unc_from = -1, lockcfg_unc_to = -1;
+    int refcfg_unc_from = -1, refcfg_unc_to = -1;
     int relock_from = -1, relock_to = -1;
 
     // values at the last core reset, for reads that meet it
@@ -153,6 +154,34 @@ package tcc_model_pkg;
     int search_count, search_edge, search_tag;
     int locks = 0;
     int unlocks = 0;
+
+    // search on the REF_LINK before a write that may not have acted yet
+    bit old_live = 0;
+    bit new_seen;
+    int ref_prev;
+    int old_count, old_edge, old_tag;
+
+    // A lock on the previous REF_LINK is held open until its first frame slot
+    // shows whether the design took it. The model goes on as if the write had
+    // acted first, and runs the recorded edges again if the frame says otherwise.
+    bit fork_open = 0;
+    int fork_edge, fork_tag, fork_ref, fork_decide, fork_stream;
+    logic [23:0] fork_valid[$];
+    logic [767:0] fork_words[$];
+    int forks_old = 0;
+    int forks_new = 0;
+    bit snap_locked;
+    int snap_lock_edge, snap_lock_tag, snap_lock_d, snap_lock_ref, snap_miss_count, snap_release_count;
+    int snap_search_count, snap_search_edge, snap_search_tag, snap_locks, snap_unlocks;
+    bit snap_accepted_valid[24][8];
+    int snap_accepted_crossing[24][8];
+    logic [31:0] snap_accepted_word[24][8];
+    int snap_accepted_edge[24][8];
+    tcc_release snap_pending[$];
+    int snap_packets_released, snap_linkerr_seen, snap_trunc_seen, snap_energy_only;
+    logic [23:0] snap_link_err, snap_link_err_unc;
+    int snap_last_set_edge[24];
+    int snap_slot_mode, snap_flex_end, snap_odd_this_lock;
 
     // accepted words, eight crossings deep
     bit accepted_valid[24][8];
@@ -235,6 +264,8 @@ package tcc_model_pkg;
       thresh_unc_from = -1; thresh_unc_to = -1;
       occ_unc_from = -1; occ_unc_to = -1;
       lockcfg_unc_from = -1; lockcfg_unc_to = -1;
+      refcfg_unc_from = -1; refcfg_unc_to = -1;
+      old_live = 0;
       relock_from = -1; relock_to = -1;
       alt_addr = -1;
     endfunction
@@ -281,7 +312,19 @@ package tcc_model_pkg;
           relock_from = t;
           relock_to = window_end;
         end
-        8'h03: begin ref_link = d & 31; lockcfg_unc_from = t; lockcfg_unc_to = window_end; end
+        8'h03: begin
+          if (!locked && !old_live && (d & 31) != ref_link) begin
+            old_live = 1;
+            new_seen = 0;
+            ref_prev = ref_link;
+            old_count = search_count;
+            old_edge = search_edge;
+            old_tag = search_tag;
+          end
+          ref_link = d & 31;
+          refcfg_unc_from = t;
+          refcfg_unc_to = window_end;
+        end
         8'h04: begin rdelay = d & 3; lockcfg_unc_from = t; lockcfg_unc_to = window_end; end
         8'h05, 8'h06: begin
           if (mask_unc_to < t) mask_prev = mask;
@@ -349,12 +392,18 @@ package tcc_model_pkg;
       frame_hold = '0;
       for (int k = 0; k < 24; k++) for (int i = 0; i < 8; i++) accepted_valid[k][i] = 0;
       foreach (open_accesses[i]) open_accesses[i].core_reset_seen = 1;
+      fork_open = 0;
     endfunction
 
     // LOCK SEARCH
+    // A REF_LINK write moves the count to the new link from the word after the
+    // write's edge, and the words already counted still count. The model knows
+    // that edge only within the access window, so it counts on the new link at
+    // once and keeps a second count on the previous link in old_step.
     function void search_step(logic [23:0] valid, logic [767:0] words);
       int r = ref_link;
       int tag;
+      if (old_live) old_step(valid, words);
       if (r > 23) return;
       if (valid[r]) begin
         tag = words[32 * r + 28 +: 4];
@@ -366,26 +415,117 @@ package tcc_model_pkg;
         search_tag = tag;
         if (search_count == 4) begin
           if (t >= lockcfg_unc_from && t <= lockcfg_unc_to)
-            ambiguous("lock taken while REF_LINK or RELEASE_DELAY is being written");
-          locked = 1;
-          locks++;
-          lock_edge = t;
-          lock_tag = tag;
-          lock_d = rdelay;
-          lock_ref = r;
-          miss_count = 0;
-          release_count = 0;
-          search_count = 0;
-          for (int k = 0; k < 24; k++) for (int i = 0; i < 8; i++) accepted_valid[k][i] = 0;
-          // frame cadence realigns somewhere before the first released slot
-          slot_mode = 2;
-          flex_end = lock_edge + lock_d + 21;
-          odd_this_lock = 0;
-          if (verbose) $display("model: lock at edge %0d tag %0d ref %0d D %0d", t, tag, r, lock_d);
+            ambiguous("lock taken while RELEASE_DELAY is being written");
+          if (t >= refcfg_unc_from && t <= refcfg_unc_to && !(fork_open && t - 9 > fork_edge))
+            ambiguous("lock taken while REF_LINK is being written");
+          take_lock(tag, r);
         end
       end else if (search_count > 0 && t - search_edge >= 3) begin
         search_count = 0;
       end
+    endfunction
+
+    // the same count on the previous REF_LINK, while its write may not have acted
+    function void old_step(logic [23:0] valid, logic [767:0] words);
+      int tag;
+      if (t > refcfg_unc_to || ref_prev > 23) begin
+        old_live = 0;
+        return;
+      end
+      if (ref_link <= 23 && valid[ref_link]) new_seen = 1;
+      if (valid[ref_prev]) begin
+        tag = words[32 * ref_prev + 28 +: 4];
+        if (old_count > 0 && t - old_edge == 3 && tag == ((old_tag + 1) & 15)) old_count++;
+        else old_count = 1;
+        old_edge = t;
+        old_tag = tag;
+        if (old_count == 4) begin
+          old_live = 0;
+          if (new_seen) ambiguous("REF_LINK write meets words of both links");
+          else if (stream.size() > 0) ambiguous("REF_LINK write meets a lock with packets in the buffer");
+          else open_fork(tag, ref_prev);
+        end
+      end else if (old_count > 0 && t - old_edge >= 3) begin
+        old_count = 0;
+      end
+    endfunction
+
+    function void take_lock(int tag, int r);
+      locked = 1;
+      locks++;
+      lock_edge = t;
+      lock_tag = tag;
+      lock_d = rdelay;
+      lock_ref = r;
+      miss_count = 0;
+      release_count = 0;
+      search_count = 0;
+      for (int k = 0; k < 24; k++) for (int i = 0; i < 8; i++) accepted_valid[k][i] = 0;
+      // frame cadence realigns somewhere before the first released slot
+      slot_mode = 2;
+      flex_end = lock_edge + lock_d + 21;
+      odd_this_lock = 0;
+      if (verbose) $display("model: lock at edge %0d tag %0d ref %0d D %0d", t, tag, r, lock_d);
+    endfunction
+
+    // DEFERRED LOCK ON THE PREVIOUS REF_LINK
+    function void open_fork(int tag, int r);
+      fork_open = 1;
+      fork_edge = t;
+      fork_tag = tag;
+      fork_ref = r;
+      fork_decide = t + rdelay + 21;
+      fork_stream = stream.size();
+      fork_valid.delete();
+      fork_words.delete();
+      snap_locked = locked; snap_lock_edge = lock_edge; snap_lock_tag = lock_tag; snap_lock_d = lock_d;
+      snap_lock_ref = lock_ref; snap_miss_count = miss_count; snap_release_count = release_count;
+      snap_search_count = search_count; snap_search_edge = search_edge; snap_search_tag = search_tag;
+      snap_locks = locks; snap_unlocks = unlocks;
+      snap_accepted_valid = accepted_valid; snap_accepted_crossing = accepted_crossing;
+      snap_accepted_word = accepted_word; snap_accepted_edge = accepted_edge;
+      snap_pending = pending;
+      snap_packets_released = packets_released; snap_linkerr_seen = linkerr_seen;
+      snap_trunc_seen = trunc_seen; snap_energy_only = energy_only;
+      snap_link_err = link_err; snap_link_err_unc = link_err_unc; snap_last_set_edge = last_set_edge;
+      snap_slot_mode = slot_mode; snap_flex_end = flex_end; snap_odd_this_lock = odd_this_lock;
+      // either cadence is allowed until the decision
+      slot_mode = 2;
+      flex_end = fork_decide;
+      odd_this_lock = 0;
+      if (verbose) $display("model: lock on link %0d at edge %0d held open until edge %0d", r, t, fork_decide);
+    endfunction
+
+    // at the first frame slot of the held lock, a header word 0 shows that it was taken
+    function void close_fork(bit strobe, logic [191:0] data);
+      int now = t;
+      fork_open = 0;
+      if (stream.size() != fork_stream) ambiguous("packets written while a lock is held open");
+      if (strobe !== 1'b1 || data[31] !== 1'b1) begin
+        forks_new++;
+        if (slot_mode == 2 && flex_end == fork_decide) flex_end = -1;
+        return;
+      end
+      forks_old++;
+      locked = snap_locked; lock_edge = snap_lock_edge; lock_tag = snap_lock_tag; lock_d = snap_lock_d;
+      lock_ref = snap_lock_ref; miss_count = snap_miss_count; release_count = snap_release_count;
+      search_count = snap_search_count; search_edge = snap_search_edge; search_tag = snap_search_tag;
+      locks = snap_locks; unlocks = snap_unlocks;
+      accepted_valid = snap_accepted_valid; accepted_crossing = snap_accepted_crossing;
+      accepted_word = snap_accepted_word; accepted_edge = snap_accepted_edge;
+      pending = snap_pending;
+      packets_released = snap_packets_released; linkerr_seen = snap_linkerr_seen;
+      trunc_seen = snap_trunc_seen; energy_only = snap_energy_only;
+      link_err = snap_link_err; link_err_unc = snap_link_err_unc; last_set_edge = snap_last_set_edge;
+      slot_mode = snap_slot_mode; flex_end = snap_flex_end; odd_this_lock = snap_odd_this_lock;
+      t = fork_edge;
+      take_lock(fork_tag, fork_ref);
+      foreach (fork_valid[q]) begin
+        t = fork_edge + 1 + q;
+        timer_step(fork_valid[q], fork_words[q]);
+        if (t < now) pack_step();
+      end
+      t = now;
     endfunction
 
     function void unlock(string why);
@@ -715,19 +855,11 @@ package tcc_model_pkg;
         return;
       end
       in_reset = 0;
-
-      // relock window closes
-      if (relock_to >= 0 && t == relock_to + 1) begin
-        if (locked) unlock("CONTROL relock");
-        else search_count = 0;
-      end
-
-      // inputs
-      if (locked) begin
-        word_step(valid, words);
-        release_step();
-      end else begin
-        search_step(valid, words);
+      timer_step(valid, words);
+      if (fork_open && t > fork_edge) begin
+        fork_valid.push_back(valid);
+        fork_words.push_back(words);
+        if (t == fork_decide) close_fork(strobe, data);
       end
 
       // frame slot
@@ -757,6 +889,21 @@ package tcc_model_pkg;
         frame_hold = data;
       end
       pack_step();
+    endfunction
+
+    function void timer_step(logic [23:0] valid, logic [767:0] words);
+      // relock window closes
+      if (relock_to >= 0 && t == relock_to + 1) begin
+        if (locked) unlock("CONTROL relock");
+        else search_count = 0;
+      end
+
+      if (locked) begin
+        word_step(valid, words);
+        release_step();
+      end else begin
+        search_step(valid, words);
+      end
     endfunction
 
     function void check_interval(bit strobe);
@@ -944,6 +1091,7 @@ package tcc_model_pkg;
       if (thresh_unc_to == a.core_a + 1000) thresh_unc_to = a.core_b;
       if (occ_unc_to == a.core_a + 1000) occ_unc_to = a.core_b;
       if (lockcfg_unc_to == a.core_a + 1000) lockcfg_unc_to = a.core_b;
+      if (refcfg_unc_to == a.core_a + 1000) refcfg_unc_to = a.core_b;
       if (relock_to == a.core_a + 1000) relock_to = a.core_b;
       core_low_all = !core_rst_level && core_fall < a.time4 - 1.0;
       interfered = a.core_reset_seen || !core_rst_level || core_fall > a.time4 - cycle

@@ -133,6 +133,7 @@ module tcc_tb;
   int          link_mode[24];
   int          link_offset[24];
   int          link_profile[24];
+  int          link_shift[24];          // added to the tag
   int          event_at[24];            // crossing of an EXTRA or SWAP link
   int          threshold_level = 0;
   int          survive_percent = 10;
@@ -296,7 +297,7 @@ module tcc_tb;
           int n = d / 3;
           int ph = d % 3;
           if (n >= link_first[k] && n < link_last[k] && !(n >= gap_from[k] && n < gap_to[k])) begin
-            int tag = (traffic_tag0 + n) & 15;
+            int tag = (traffic_tag0 + n + link_shift[k]) & 15;
             if (ph == 0) begin
               v = !(link_mode[k] == SWAP && n == event_at[k] + 1);
               case (link_mode[k])
@@ -333,6 +334,7 @@ module tcc_tb;
       link_last[k] = 1 << 30;
       gap_from[k] = 0;
       gap_to[k] = 0;
+      link_shift[k] = 0;
     end
   endfunction
 
@@ -1131,6 +1133,87 @@ module tcc_tb;
     crossings(10);
   endtask
 
+  // REF_LINK WRITE AT THE LOCK EDGE
+  // The write is aimed at edge A, the fourth clk_core edge after the clk_ring
+  // edge that follows byte 4. The lock edge is swept from A - 2 to A + 2, so
+  // that one trial meets it even when the synchronizer resolves an edge late.
+  task automatic run_ref_write();
+    int old_ref = 6;
+    int new_ref = 17;
+    int outcome[int];
+    write_all_thresholds(20);
+    burst.delete();
+    queue_access(0, 1, 8'h05, ~((1 << old_ref) | (1 << new_ref)) & 16'hFFFF);
+    queue_access(0, 1, 8'h06, (~((1 << old_ref) | (1 << new_ref)) >> 16) & 16'h00FF);
+    ring_burst(0);
+    links_all(DEAD, P_RAND);
+    survive_percent = 30;
+    for (int trial = 0; trial < 10; trial++) begin
+      int d = (trial < 5) ? 1 : 3;
+      int offset = trial % 5 - 2;
+      int unlocks, released, forks, old_locks;
+      real ring_edge, first_ns;
+      int edge_a, lock_at;
+      traffic_on = 0;
+      crossings(8);
+      while (model.occupancy() > 0) crossings(1);
+      configure_lock(old_ref, d);
+
+      // byte 4 is sampled 550 ns after this falling edge
+      @(negedge clk_ring);
+      ring_edge = $realtime + 650.0;
+      edge_a = int'($floor(((ring_edge - 0.001) / half_ns + 1.0) / 2.0)) + 1;
+      first_ns = 0.001 + half_ns * (2 * edge_a - 1);
+      edge_a += 3;
+      lock_at = edge_a + offset;
+
+      // the old link's fourth word at lock_at, the new link one edge behind with tags eight apart
+      link_mode[old_ref] = NORMAL;
+      link_mode[new_ref] = NORMAL;
+      link_offset[old_ref] = 0;
+      link_offset[new_ref] = 1;
+      link_shift[new_ref] = 8;
+      traffic_base = lock_at - 9;
+      traffic_tag0 = $urandom % 16;
+      for (int k = 0; k < 24; k++) begin link_first[k] = 0; link_last[k] = 1 << 30; end
+      link_first[new_ref] = 3;
+      traffic_on = 1;
+      unlocks = model.unlocks;
+      released = model.packets_released;
+      forks = model.forks_old + model.forks_new;
+      old_locks = model.forks_old;
+      burst.delete();
+      queue_access(0, 1, 8'h03, new_ref);
+      ring_burst(0);
+      crossings(30);
+      outcome[trial] = model.forks_old - old_locks;
+      $display("ref_write: D = %0d, lock %0d edges after edge A (edge %0d, first clk_core edge %0.3f ns after the clk_ring edge), %s, %0d mismatches so far",
+               d, offset, edge_a, first_ns - ring_edge,
+               (outcome[trial] != 0) ? "locked on the old link" : "searched on the new link", model.errors);
+      if (model.unlocks != unlocks || model.packets_released - released < 20) begin
+        $display("MISMATCH bench: trial %0d released %0d crossings with %0d unlocks", trial,
+                 model.packets_released - released, model.unlocks - unlocks);
+        model.errors++;
+      end
+      if (model.forks_old + model.forks_new != forks + 1) begin
+        $display("MISMATCH bench: trial %0d gave no lock on the old link to decide", trial);
+        model.errors++;
+      end
+    end
+
+    // A sweep with both outcomes has one write that acted at the lock edge itself.
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      int kept = 0;
+      for (int i = 0; i < 5; i++) kept += outcome[5 * sweep + i];
+      if (kept == 0 || kept == 5) begin
+        $display("MISMATCH bench: no write of the sweep met the lock edge (%0d of 5 locked on the old link)", kept);
+        model.errors++;
+      end
+    end
+    traffic_on = 0;
+    crossings(10);
+  endtask
+
   // WATCHDOG AND RESULT
   initial begin
     int limit_us = 2500;
@@ -1146,7 +1229,7 @@ module tcc_tb;
     int unknown = 0;
     for (int k = 0; k < 24; k++) begin
       link_data[k] = 0; link_mode[k] = NORMAL; link_offset[k] = 0; link_profile[k] = P_ZERO; link_first[k] = 0; link_last[k] = 1 << 30;
-      event_at[k] = -10;
+      link_shift[k] = 0; event_at[k] = -10;
     end
     #0.002;
     void'($urandom(seed * 7919 + test_name.len()));
@@ -1164,6 +1247,7 @@ module tcc_tb;
       "trunc":    run_trunc();
       "ring":     run_ring();
       "link_order": run_link_order();
+      "ref_write": run_ref_write();
       default: unknown = 1;
     endcase
     if (unknown) begin
