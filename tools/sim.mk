@@ -1,6 +1,6 @@
 # SIMULATION
 SIM_TOP     := tcc_tb
-SIM_TESTS   := workload latency sparse links lock resets full masks trunc ring
+SIM_TESTS   := workload latency sparse links lock resets full masks trunc ring link_order ref_write
 SIM_PERIOD  := 8.3167
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
