@@ -34,7 +34,7 @@
     "data": [],
     "seconds": 12,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=sparse", "+test=links", "+test=lock", "+test=resets", "+test=full", "+test=masks", "+test=trunc", "+test=ring"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=sparse", "+test=links", "+test=lock", "+test=resets", "+test=full", "+test=masks", "+test=trunc", "+test=ring", "+test=link_order", "+test=ref_write"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tcc_model.sv",
