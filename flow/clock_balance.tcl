@@ -895,6 +895,14 @@ proc edits_end {label before new_cells} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # A grown cell can fill the free site beside a cell of an earlier round
+  # without overlapping it, so it stays, and that cell's padding check fails.
+  # As in the ECO, the layout is then legalized again with every cell free.
+  if {[catch {check_placement} message]} {
+    puts "balance $label: the placement check failed with the unchanged cells locked ($message), legalized again with every cell free"
+    detailed_placement
+  }
   check_placement
 
   # INCREMENTAL ROUTE
