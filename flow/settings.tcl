@@ -285,9 +285,12 @@ set TAP_DRIVER sky130_fd_sc_hd__clkbuf_16
 # and left the overflow along the read channel as it was, so it takes ten.
 set TAP_DRIVER_FANOUT 10
 # An inverting driver loads the branch with five times a clkbuf_16's input,
-# so there are fewer of them, each with more spurs.
+# so there are fewer of them, each with more spurs. At 14 spurs a driver the
+# west branch took seven clkinv_16 inputs and reached 0.77 ns of slew at its
+# far end at ss, over the 0.75 ns limit. At 19 it takes five, and the tap
+# nets stay near 0.3 ns on estimates.
 set TAP_DRIVER_INVERTING sky130_fd_sc_hd__clkinv_16
-set TAP_DRIVER_INVERTING_FANOUT 14
+set TAP_DRIVER_INVERTING_FANOUT 19
 set RING_PAD_STAGES 8
 # The ring's shift clock runs 700 um south beside the west banks, which in
 # one met4 piece broke the antenna ratio, so it has two stages.
