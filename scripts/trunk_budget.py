@@ -57,7 +57,7 @@ PATHS = {
 # drives few of them. Every path keeps an even number of inversions, so a
 # tap whose feed is inverted gets an inverting driver, and the centre, fed
 # straight from the north run, keeps a buffer.
-BUILT_PLAN = 'inverting branch, drivers of 14'
+BUILT_PLAN = 'inverting branch, drivers of 19'
 PLANS = {
     'release-1.2': {},
     'inverting branch': {
@@ -69,6 +69,12 @@ PLANS = {
     'inverting branch, drivers of 14': {
         'trunk branch': ('clkinv_16', None, [(3, 'fe driver'), (1, 'side driver'), (1, 'ring feed west')]),
         'fe driver': ('clkinv_16', None, [(14, 'spur')]),
+        'side driver': ('clkinv_16', None, None),
+        'ring feed west': ('clkinv_16', None, None),
+    },
+    'inverting branch, drivers of 19': {
+        'trunk branch': ('clkinv_16', None, [(3, 'fe driver'), (1, 'side driver'), (1, 'ring feed west')]),
+        'fe driver': ('clkinv_16', None, [(19, 'spur')]),
         'side driver': ('clkinv_16', None, None),
         'ring feed west': ('clkinv_16', None, None),
     },
