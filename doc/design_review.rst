@@ -516,7 +516,9 @@ layout of run 46. Figures marked as estimates come from placement.
        times their estimates, which may reach the 0.75 ns limit, and the
        ECO cannot resize a clkinv_16.
      - medium
-     - Left to the routed layout and sign-off's electrical check.
+     - Run 61's west branch drove seven clkinv_16 inputs and reached
+       0.77 ns. An inverting tap driver now takes up to 19 spurs, so the
+       west branch drives five, at 0.69 ns routed in run 62.
      - sign-off max slew at ss
    * - N4
      - The trunk budget's wire capacitance (0.24 fF/um) is below the routed
@@ -529,10 +531,10 @@ layout of run 46. Figures marked as estimates come from placement.
        0.20 ns past half the period (run 50, estimates).
      - sign-off setup and pulse width at the SRAM read ports
    * - N5
-     - An inverting tap driver with 14 spurs drives 0.29 pF.
+     - An inverting tap driver with up to 19 spurs drives up to 0.24 pF.
      - low
-     - Its slew is 0.34 ns at ss on estimates, below run 46's clkbuf_16
-       drivers with ten spurs (0.35 to 0.43 ns routed).
+     - Its slew is 0.21 to 0.37 ns at ss routed (run 62), near run 46's
+       clkbuf_16 drivers with ten spurs (0.35 to 0.43 ns routed).
      - sign-off max slew at ss
    * - N6
      - Less insertion moves the port budgets.

@@ -7,13 +7,11 @@ serializers on its north edge, with the register ring entering and leaving on
 its west edge. Its logic runs on a regionally gated clk_core trunk, with a
 register ring on clk_ring and a scan mode on clk_scan.
 
-Its measured figures are those of run 59, the layout of release 1.4 (RTL
-of commit 9dd5b77), and of its sign-off; run 59 keeps run 57's floorplan,
-placement, clock stage and route and balances the clock again with trim
-loads on the spurs. Sections that name run 57 describe that layout as far
-as its route, and sections that name run 20 an earlier layout whose
-power grid run 57 keeps. They stand in the tables of Figures and open items
-at the end, each beside the run that gave it. Release 1.2 (run 46, commit
+Its measured figures are those of run 62, the layout of release 1.5 (RTL
+of commit 943f9d3), and of its sign-off. Sections that name run 20 describe
+an earlier layout whose power grid run 62 keeps. The figures stand in the
+tables of Figures and open items at the end, each beside the run that gave
+it. Release 1.2 (run 46, commit
 79688b5) has a core 200 um wider, pins at other places and a trunk of
 buffers (runs/r19_inverting_trunk.rst, runs/r20_outline.rst,
 runs/r21_release_1_3.rst).
@@ -122,7 +120,7 @@ pin's layer, centre and direction. It checks every pin against the plan and
 fails on a pin that is missing, on another edge or away from its planned
 place.
 
-The layout of run 57 follows the plan: the floorplan check found all 1,042
+The layout of run 62 follows the plan: the floorplan check found all 1,042
 signal pins at their planned places.
 
 Power
@@ -412,8 +410,8 @@ and the bank power of 5 mW each that the IR analysis takes.
 Figures and open items
 ----------------------
 
-These are the figures of run 59 (RTL of commit 9dd5b77) and of its
-sign-off with ``--record`` (runs/r22_release_1_4.rst).
+These are the figures of run 62 (RTL of commit 943f9d3) and of its
+sign-off with ``--record`` (runs/r23_release_1_5.rst).
 
 Layout and power:
 
@@ -422,15 +420,15 @@ Figure                                   Value                                  
 =======================================  =====================================  ======================
 die area                                 6.020 mm2 (limit 6.36 mm2)             floorplan
 core area                                5.890 mm2                              floorplan
-starting utilization                     53.0% (planned 54% within 2 points)    floorplan of run 57
-utilization after placement              59.1%                                  floorplan check, run 57
-synthesized cells                        81,345                                 sign-off of run 59
-cell area after the tree and the ECO     1.252 mm2                              sign-off of run 59
-power, bench workload                    277.2 mW (estimate for the banks)      sign-off of run 59
-static IR drop                           0.08%, at 5 mW for each bank           sign-off of run 59
+starting utilization                     53.0% (planned 54% within 2 points)    floorplan check, run 62
+utilization after placement              59.0%                                  floorplan check, run 62
+synthesized cells                        79,972                                 sign-off of run 62
+cell area after the tree and the ECO     1.248 mm2                              sign-off of run 62
+power, bench workload                    277.2 mW (estimate for the banks)      sign-off of run 62
+static IR drop                           0.06%, at 5 mW for each bank           sign-off of run 62
                                          (estimate)
-router DRC violations                    0                                      run 59
-sign-off DRC and LVS                     no violation                           sign-off of run 59
+router DRC violations                    0                                      run 62
+sign-off DRC and LVS                     no violation                           sign-off of run 62
 =======================================  =====================================  ======================
 
 Timing on the extracted layout:
@@ -438,10 +436,12 @@ Timing on the extracted layout:
 =======================================  =====================================  ======================
 Figure                                   Value                                  Run
 =======================================  =====================================  ======================
-setup slack, worst                       +0.064 ns                              sign-off of run 59
-hold slack, worst                        +0.063 ns                              sign-off of run 59
-hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 59
-port skew, clock slew                    met in both modes                      sign-off of run 59
+setup slack, worst                       +0.170 ns                              sign-off of run 62
+hold slack, worst                        +0.055 ns                              sign-off of run 62
+hold, recovery and removal               met in both modes at ss, tt and ff     sign-off of run 62
+port skew, clock slew                    met in both modes                      sign-off of run 62
+slew, worst pin                          0.747 ns at ss (limit 0.75 ns), at     own measurement, run 62
+                                         u_buffer.centre_q[284] D
 =======================================  =====================================  ======================
 
 Clock, from our clock report on the routed layout with each corner's
@@ -450,20 +450,20 @@ extraction, with the 5% derates:
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   Limit       ss          tt          ff
 =======================================  ==========  ==========  ==========  ==========
-clk_core insertion                       4.5 ns      4.302 ns    2.386 ns    1.610 ns
-clk_core skew                            0.6 ns      0.297 ns    0.238 ns    0.217 ns
-spread at the regional gate clones       0.2 ns      0.127 ns    0.164 ns    0.152 ns
+clk_core insertion                       4.5 ns      4.375 ns    2.439 ns    1.653 ns
+clk_core skew                            0.6 ns      0.284 ns    0.228 ns    0.209 ns
+spread at the regional gate clones       0.2 ns      0.155 ns    0.154 ns    0.150 ns
 =======================================  ==========  ==========  ==========  ==========
 
-All three rows are from run 59. The stage budget of the latest path is given
-in the specification (section Insertion budget). The insertion is 0.06 ns
-more at ss than release 1.3's (0.01 at tt, none at ff) and 0.36 ns less than
-release 1.2's, so a chip tree balanced to release 1.2's latencies must be
-balanced again: the port budgets count from the block's mean register
-arrival, which moves by about as much.
+All three rows are from run 62. The stage budget of the latest path is given
+in the specification (section Insertion budget). The insertion is 0.07 ns
+more at ss than release 1.4's (0.05 at tt, 0.04 at ff), so a chip tree
+balanced to release 1.4's latencies should be checked again: the port
+budgets count from the block's mean register arrival, which moves by about
+as much.
 
 No target of the block is open. The hand-off's trunk tap report passes at
-ss, tt and ff. The clock nets carry 38 trim loads, clock inverters whose
+ss, tt and ff. The clock nets carry 19 trim loads, clock inverters whose
 outputs are left open (``clock_balance_trim_*``). They must stay as they
 are in any later edit of the block, because the gate clone spread rests
 on them.

@@ -16,7 +16,9 @@ pipeline, sizes, clocking, floorplan and test.
 The RTL is frozen at commit d520880. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in runs/. The setup misses
 of the release sign-off led to the path fixes of runs/r11_rtl_paths.rst (commit
-9dd5b77), which keep the latency and the interface.
+9dd5b77), which keep the latency and the interface. At commit 943f9d3 the
+link FIFO and the crossing timer were brought to the interface's window and
+lock rules (runs/r23_release_1_5.rst).
 
 Pipeline
 --------
@@ -225,7 +227,7 @@ centre         1/2                    delay cells and tap drivers at the centre
 
 The north run has one clkbuf_16 at its start. Each branch is a single
 clkinv_16 at the centre, and every tap fed by a branch has clkinv_16 tap
-drivers, up to 14 spur buffers each, so that the clock reaches every spur
+drivers, up to 19 spur buffers each, so that the clock reaches every spur
 true. The centre's tap drivers are clkbuf_16 with up to 10 spur buffers. A
 clkinv_16 takes a third of a clkbuf_16's intrinsic delay but loads its
 driver with 0.041 pF, five times as much, so only the stages that drive the
@@ -303,34 +305,34 @@ The budget below is the stage budget of the worst-insertion path at ss, with
 the 5% late derate of the constraints in every stage, as our clock report
 measures insertion. The trunk stages are planned from the ss Liberty and
 wire figures fitted to the routed trunk by ``scripts/trunk_budget.py``. The
-right-hand column is the latest sink of run 59 (runs/), from the routed
+right-hand column is the latest sink of run 62 (runs/), from the routed
 layout with its extraction at ss, which reaches its tap through the west
-branch and the west tap driver, whose spur carries three pad cells.
+branch and a fe1 tap driver, whose spur carries one pad cell.
 
 =================================  ===============  ========================
-Stage at ss, 1.60 V, 100 C         Budget           As built (run 59)
+Stage at ss, 1.60 V, 100 C         Budget           As built (run 62)
 =================================  ===============  ========================
-clock port, buffer and root mux    0.6 ns           0.58 ns
+clock port, buffer and root mux    0.6 ns           0.60 ns
 trunk north (clkbuf_16)            0.56 ns          0.51 ns
-trunk branch (clkinv_16)           0.75 ns          0.66 ns
-tap driver and run (clkinv_16)     0.54 ns          0.27 ns (west tap)
-spur, with its delay cells         0.6 ns           0.96 ns (three cells)
-gate clone                         0.4 ns           0.33 ns
+trunk branch (clkinv_16)           0.75 ns          0.69 ns
+tap driver and run (clkinv_16)     0.58 ns          0.54 ns (fe1 tap)
+spur, with its delay cells         0.6 ns           0.77 ns (one cell)
+gate clone                         0.4 ns           0.37 ns
 cells below the clone              0.15 ns          0.43 ns
-root and leaf cells                0.7 ns           0.56 ns
-insertion (limit 4.5 ns)           4.3 ns           4.30 ns
-skew (limit 0.6 ns)                                 0.30 ns
-spread at the gate clones (0.2)                     0.13 ns
+root and leaf cells                0.7 ns           0.46 ns
+insertion (limit 4.5 ns)           4.34 ns          4.38 ns
+skew (limit 0.6 ns)                                 0.28 ns
+spread at the gate clones (0.2)                     0.16 ns
 =================================  ===============  ========================
 
-At tt the same layout gives 2.39 ns of insertion, 0.24 ns of skew and
-0.16 ns of spread, and at ff 1.61, 0.22 and 0.15 ns. The branch and tap
-driver stages of the front-end taps take 1.18 ns where release 1.2's
-clkbuf_16 stages took 1.55 ns (run 46). The latest sinks sit below clones
-whose spurs and trees carry delay cells, so the balance, not the trunk, sets
-the top. The early spurs that have no delay cell to resize are brought up
-by 38 trim loads on 18 spurs (run 59), and the earliest regional clone now
-stands 0.13 ns before the latest at ss.
+At tt the same layout gives 2.44 ns of insertion, 0.23 ns of skew and
+0.15 ns of spread, and at ff 1.65, 0.21 and 0.15 ns. The branch and tap
+driver stages of the front-end taps take 1.23 ns where release 1.2's
+clkbuf_16 stages took 1.55 ns (run 46). The latest sinks sit
+below clones whose spurs and trees carry delay cells, so the balance, not
+the trunk, sets the top. The early spurs that have no delay cell to resize
+are brought up by 19 trim loads on 11 spurs (run 62), and the earliest
+regional clone stands 0.16 ns before the latest at ss.
 
 The enable of a gate is launched at the leaf clock, about 4.2 ns, and checked
 at the clones' clock pins, about 2.9 ns, one period later. It keeps about

@@ -120,4 +120,16 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 59   (flow)    final        +0.065     0         +0.062 ff            0      ins. 4.302, spread 0.127
 59   (flow)    sign-off     +0.064     0         +0.063               0      --record, SIGNOFF PASS
 60   7993e4b   release      +0.064     0         +0.063               0      clean checkout, SIGNOFF PASS
+61   (flow)    synthesis                                                     79,984 cells, RTL 943f9d3
+61   (flow)    balance                                                0      padding check stopped it,
+                                                                             legalized again, 0.117
+61   (flow)    ECO          -0.225     -0.514    -0.010 ff                   start, 4 rounds kept
+61   (flow)    final        +0.078     0         +0.056 ff            0      7 branch pins at 0.77 ns
+                                                                             slew, electrical fails
+62   31f34c2   clock tree   +0.230               +0.100 ff  15,834           tap drivers of 19 spurs,
+                                                                             261 clock share
+62   31f34c2   route        +0.014     0         +0.094     15,613    0
+62   31f34c2   ECO          -0.041     -0.091    -0.016 ff                   start, 3 rounds and 1 idle
+62   31f34c2   final        +0.171     0         +0.055 ff            0      spread 0.155 at ss
+62   31f34c2   sign-off     +0.170     0         +0.055               0      --record, SIGNOFF PASS
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================
