@@ -7,8 +7,8 @@ serializers on its north edge, with the register ring entering and leaving on
 its west edge. Its logic runs on a regionally gated clk_core trunk, with a
 register ring on clk_ring and a scan mode on clk_scan.
 
-Its measured figures are those of run 62, the layout of release 1.5 (RTL
-of commit 943f9d3), and of its sign-off. Sections that name run 20 describe
+Its measured figures are those of run 62, the layout of release 1.5
+(commit 0567961, RTL of commit 943f9d3), and of its sign-off. Sections that name run 20 describe
 an earlier layout whose power grid run 62 keeps. The figures stand in the
 tables of Figures and open items at the end, each beside the run that gave
 it. Release 1.2 (run 46, commit

@@ -18,7 +18,8 @@ report, a review or a failing test, and is recorded in runs/. The setup misses
 of the release sign-off led to the path fixes of runs/r11_rtl_paths.rst (commit
 9dd5b77), which keep the latency and the interface. At commit 943f9d3 the
 link FIFO and the crossing timer were brought to the interface's window and
-lock rules (runs/r23_release_1_5.rst).
+lock rules (runs/r23_release_1_5.rst). Release 1.5 (commit 0567961) carries
+this RTL.
 
 Pipeline
 --------

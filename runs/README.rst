@@ -132,4 +132,6 @@ Run  Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cel
 62   31f34c2   ECO          -0.041     -0.091    -0.016 ff                   start, 3 rounds and 1 idle
 62   31f34c2   final        +0.171     0         +0.055 ff            0      spread 0.155 at ss
 62   31f34c2   sign-off     +0.170     0         +0.055               0      --record, SIGNOFF PASS
+63   0567961   release      +0.170     0         +0.055               0      run 62's checkout, SIGNOFF
+                                                                             PASS
 ===  ========  ===========  =========  ========  =========  ========  =====  ==========================

@@ -211,6 +211,27 @@ constraints gives 0.747 ns at the D pin of u_buffer.centre_q[284] (limit
 0.75 ns), the same with scan_en and test_mode free. The west branch's tap
 driver inputs reach 0.69 ns and the clone clock pins 0.608 ns.
 
+Run 63
+------
+
+Run 63 is run 62's checkout fast-forwarded to the release commit 0567961,
+which changes documents, records and ``scripts/trunk_budget.py``, none of
+them an input of the flow, so ``make signoff SIGNOFF_ARGS=--release``
+rebuilt nothing and went straight to sign-off. Excerpt:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 557 s
+   PASS  electrical   19 of 19 items passed, 984 s
+   PASS  slack        48 of 48 items passed, 990 s
+   PASS  lvs          10 of 10 items passed, 2127 s
+   PASS  drc          3 of 3 items passed, 3252 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cordelia_tcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own parts passed as in run 62 (``make signoff: 7 of 7 parts passed, 0
+failed``).
+
 What is open
 ------------
 
