@@ -128,7 +128,7 @@ equivalence-layout-bad:
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(EQ_LAYOUT_BAD_DIR)
 	mkdir -p $(EQ_LAYOUT_BAD_DIR)
-	perl -pe 's/^(\s*)sky130_fd_sc_hd__a21o_1(\s+\\u_ring\._191_\s)/$${1}sky130_fd_sc_hd__o21a_1$${2}/' \
+	perl -pe 's/^(\s*)sky130_fd_sc_hd__a21o_1(\s+\\u_ring\._146_\s)/$${1}sky130_fd_sc_hd__o21a_1$${2}/' \
 	  $(EQ_LAYOUT_NETLIST) > $(EQ_LAYOUT_BAD_DIR)/routed_bad.v
 	test "$$(diff $(EQ_LAYOUT_NETLIST) $(EQ_LAYOUT_BAD_DIR)/routed_bad.v | grep -c '^>')" = 1
 
