@@ -232,6 +232,19 @@ rebuilt nothing and went straight to sign-off. Excerpt:
 Its own parts passed as in run 62 (``make signoff: 7 of 7 parts passed, 0
 failed``).
 
+Local CI
+--------
+
+``.ci/run`` on a clean clone of 0567961 with an empty build folder and an
+empty HOME ended ``23 passed, 0 open and listed, 1 failed``. Its final DEF
+is byte for byte run 62's. The failed step was the layout proof's bad case:
+synthesis of the mended RTL numbers the ring's cells anew, so the gate that
+the case changes by name was no longer an a21o_1 and the changed copy equalled
+the netlist. Commit de726e7 names the gate in front of stage 1 of the delay
+line anew (u_ring._146_). On run 62's netlist the case then ends
+NOT-EQUIVALENT (exit 1) after 19 s, as it must. The whole ``.ci/run`` was not
+run again after that commit.
+
 What is open
 ------------
 
