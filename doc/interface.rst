@@ -111,8 +111,9 @@ only at lock.
 * Relock. The timer unlocks when ``CONTROL.relock`` is written with 1, and when
   link ``r`` is missing at four releases in a row. Crossings already released
   complete normally. While unlocked, words are discarded without error.
-  ``CONTROL.relock`` unlocks the timer at edge ``A + 1``, and words of link
-  ``r`` sampled from that edge on count toward the new lock.
+  ``CONTROL.relock`` unlocks the timer at edge ``A + 1``. A crossing released
+  at that edge still completes, and words of link ``r`` sampled from that edge
+  on count toward the new lock.
 
 A mask written over the ring takes effect at a release that follows the
 register write in clk_core. The releases within two crossings of that write
